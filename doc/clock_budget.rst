@@ -1,0 +1,127 @@
+Clock latency budget
+====================
+
+``clk`` reaches five hardened partition instances and the top's own registers, and the
+partitions have unlike trees. The slices are wide and flat with four small
+SRAMs each, and the estimator is tall and narrow with two large and two small
+SRAMs. Every data path between the levels runs from a flip-flop to a
+flip-flop, so what matters at a boundary is the difference of the two clock
+arrivals. We therefore give every sink in the design the same target and let
+each partition's pin budget absorb its own internal insertion.
+
+Method
+------
+
+Every flip-flop clock pin and every SRAM clock pin, at every level, aims at one
+target arrival T, measured from the ``clk`` port of ``igs_top``. T is first set
+at 470 ps at SS, against the limit of 595 ps on insertion delay.
+
+An SRAM clock pin counts at its effective latency, which is its pin arrival
+plus the macro's internal clock latency at that corner. The pin itself
+therefore aims at T minus that internal latency. The fakeram Liberty views
+model no internal clock network, and their clock-to-output already includes
+it, so the internal term is 0 for them and the effective arrival equals the
+pin arrival. The same fakeram view serves every corner, so every figure that
+depends on the SRAM timing is an estimate.
+
+For partition p, let I(p) be its own measured mean internal insertion, from its
+``clk`` pin to its sinks, taken over every flip-flop and SRAM clock pin at
+effective latency. Its budget at the clock pin is
+
+``B(p) = T - I(p)``
+
+so the slice and the estimator get different pin budgets. The top's own
+registers hang on a delayed branch of the trunk whose mean arrival is T.
+
+Two rules hold the skew:
+
+* Inside a partition, and on the top's branch, every sink lies within 25 ps of
+  that group's mean, so the spread is at most 50 ps against the 80 ps limit.
+* In the flat top, the arrival at each partition's clock pin lies within 25 ps
+  of B(p), which is the customer's rule for flat insertion.
+
+Then the mean arrival of every group lies within T +/- 25 ps and every sink
+within T +/- 50 ps. The skew across the design is at most 100 ps, and the
+largest insertion is T + 50 = 520 ps, 75 ps under the 595 ps limit. Note that
+the first rule is stated around the mean. A spread of 50 ps that sits unevenly
+around the mean would let two partitions at the edges of their budgets reach
+150 ps.
+
+As an example, take a slice whose sinks arrive 220 to 300 ps after its pin.
+That spread of 80 ps breaks the first rule, and the slice tree must be tightened
+to, say, 240 to 285 ps with a mean of 262 ps. Its pin budget is then
+470 - 262 = 208 ps, and the top must deliver the clock to each slice pin at
+183 to 233 ps.
+
+Planned figures
+---------------
+
+No partition has been routed yet. The internal insertions below are estimates
+for a tree of five or six buffer levels and a clock gate at SS, and the pin
+budgets follow from them. The routed partition runs replace them with measured
+values, and the top's clock script then takes the measured budgets.
+
+====================================  =========  =========  ==========
+figure (SS)                           slice      estimator  top branch
+====================================  =========  =========  ==========
+target arrival T                      470 ps     470 ps     470 ps
+mean internal insertion I(p)          250 ps     230 ps     n/a
+pin budget B(p) = T - I(p)            220 ps     240 ps     n/a
+pin arrival window (+/- 25 ps)        195..245   215..265   n/a
+sink spread (max - min), held to      50 ps      50 ps      50 ps
+sink arrival window                   420..520   420..520   420..520
+====================================  =========  =========  ==========
+
+Every figure in the table is planned. The limits are 595 ps insertion, 80 ps
+skew inside a partition and 100 ps across the design.
+
+The trunk runs about 275 um from the west ``clk`` pin to the estimator's pin at
+the east end of the spine, so the estimator's budget is the hardest to meet.
+The slices nearer the west edge get their later budget from delay added on
+their taps.
+
+Partition constraints
+---------------------
+
+A partition is built and timed on its own before the top, so its constraints
+have to place its boundary where the top will put it. They do that by counting
+every boundary delay from the mean clock arrival at the partition's own
+registers. In the flat top the budget puts that mean arrival at T for every
+partition and for the top's own registers, so a delay counted from it in the
+partition run is the same delay counted from T in the flat run, whatever the
+partition's own insertion. The partition run then needs no figure for its pin
+arrival, and the pin budget B(p) is used only by the top's clock tree.
+
+Every boundary path runs from a register next to the sending pin to a register
+next to the receiving pin, so the cycle is split at the pin. The slice
+constraints give 600 ps outside to an input, which leaves 1000 - 600 - 30 =
+370 ps for the path from the pin to its register, and 650 ps outside to an
+output, which leaves 320 ps for clock-to-output and the wire to the pin. The
+minimum delays are the early clock-to-output of the sending register at FF
+(35 ps), seen from both ends. The estimator takes the same split, except on
+its report pins, which carry the top's 500 ps port budgets plus the short top
+wire.
+
+The top's constraints count their port delays from the mean clock arrival at
+the registers in the same way, as described in the "Integration notes". The
+top's clock tree takes B(p) as the target arrival at each partition's clock
+pin.
+
+Hold and the fast corner
+------------------------
+
+The tree is built for the targets at SS. At FF the same tree gives shorter
+arrivals that keep roughly the same proportions, and the skew limits apply at
+both corners. Boundary hold at FF depends on the balance above. The hold
+buffers at the roughly 500 boundary bits count against the limits of 8% of
+cell area in each slice and 10% elsewhere.
+
+Checks
+------
+
+The routed top's clock report gives, for every partition, the arrival at its
+clock pin against B(p), the mean and spread of its sinks, and the skew across
+the design, at SS and FF, together with the hold slack at each boundary. These
+figures come from the project's own flat timing over both levels with extracted
+parasitics, because the sign-off command counts only the top's own registers at
+the top level. None of these runs exists yet.

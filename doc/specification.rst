@@ -1,0 +1,493 @@
+Interference group sounding engine specification
+=================================================
+
+The engine sits in the downstream receive path of a full-duplex DOCSIS 4.0
+cable modem. While neighboring modems send their upstream sounding sequences,
+it correlates our downstream residual against the known sequences of up to
+eight of them. For every bin of eight used subcarriers it sums residual times
+conjugate reference over a window of symbols. At the end of the window it turns
+each pattern's sum into the interference power that neighbor would add and the
+MER it would cost, in quarter-dB steps, and streams the report on a 64-bit
+valid/ready port.
+
+The stream brings one subcarrier per ``clk`` cycle with no backpressure, and
+the engine forms eight complex correlations in every cycle, so a 192 MHz
+sub-band of 3,840 subcarriers takes 3,840 cycles per symbol. The design is
+built in ASAP7 for 1.0 GHz at the SS corner, as a top level that holds two
+kinds of hardened partition. The ports, the registers and the outcome of
+requests that meet are specified in the "Interface" document (sections
+"Top-level ports", "Registers" and "Requests that meet").
+
+Structure
+---------
+
+=================  ===========  ======  ===============  ======================
+level              module       copies  cells, estimate  SRAMs
+=================  ===========  ======  ===============  ======================
+top                igs_top      1       12,000 (own)     none
+correlator slice   igs_slice    4       20,000 each      4 x fakeram_256x64
+estimator          igs_est      1       18,000           2 x fakeram_256x64,
+                                                         2 x fakeram_256x128
+=================  ===========  ======  ===============  ======================
+
+The top holds the input registers and the bin rule (``igs_input``), one
+reference generator per pattern (``igs_zc_gen``), the window sequencer
+(``igs_seq``), the APB bridge (``igs_apb_bridge``, on ``pclk``), the register
+file (core side) and the reset synchronizers. Every SRAM, clock gate and
+synchronizer is instantiated through a wrapper of our own: ``igs_sram_256x64``,
+``igs_sram_256x128``, ``igs_clock_gate`` (ICGx1_ASAP7_75t_R), ``igs_sync`` (two
+flip-flops) and ``igs_reset_sync``. The instances in ``igs_top`` are
+``u_slice_0`` to ``u_slice_3`` and ``u_est``.
+
+Size
+~~~~
+
+``LANES`` (lanes per slice) is set once in ``rtl/igs_params.vh`` as
+```IGS_LANES`` and is 2. It is never overridden per instance. Patterns
+``P = 4 * LANES`` = 8. Slice k (0 to 3), lane l serves pattern ``4*l + k``, so
+lane l of all four slices holds patterns 4l to 4l+3, which is one report beat.
+``LANE_BITS`` is 1 (the width of ``rd_lane``). With LANES = 2 the engine has 20
+SRAMs.
+
+Note that LANES = 3 would need 192 result bits per bin, which two 256x128
+cannot hold, so that setting reopens the estimator's memory plan.
+
+Clocks and modes
+----------------
+
+=========  ========  ===============================================
+clock      period    reaches
+=========  ========  ===============================================
+``clk``    1.0 ns    everything but the APB bridge
+``pclk``   10.0 ns   APB bridge only, asynchronous to ``clk``
+=========  ========  ===============================================
+
+The modes are functional (``func``) and scan shift (``shift``). Scan shift runs
+``clk`` at 10 ns with ``scan_en`` = 1. ``pclk`` has the same period in both
+modes.
+
+Resets
+------
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
+ports. Each goes through ``igs_reset_sync`` (asynchronous assertion, release on
+the second rising edge) in its own domain. All other logic uses the
+synchronized reset as a synchronous reset, so no scan flip-flop has an
+asynchronous reset. The partitions get the synchronized core reset on their
+``rst_n`` pin (active low) and register it once at the pin.
+
+Minimum reset lengths are 8 ns (8 ``clk`` cycles) for ``rst_n`` and 30 ns
+(3 ``pclk`` cycles) for ``presetn``. Both clocks run during reset.
+
+Every clock gate enable is ORed with its domain's synchronous reset, so a reset
+reaches registers behind closed gates. Clock gates are ``igs_clock_gate``
+instances with ``scan_en`` on the test enable.
+
+After a core reset every accumulate bank (slice 256x64 and estimator 256x64) is
+written with zeros, one word per bank per cycle, addresses 0 to 255, starting
+on the first cycle after the partition's registered reset is released (256
+cycles). The slices and the estimator start on the same cycle, so they finish
+together, and the estimator reports ``st_clear_done``. Until then the core is
+"in reset" for every port. The stream is ignored, strobes are dropped (and
+counted once the reset itself has been released), APB transfers wait
+(``apb_ready`` low) and ``rpt_valid`` is low. The "Interface" document gives
+the cycle at which this ends as seen from the ports.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone returns all core state to its reset value and clears the
+banks. The window and the report in progress are lost, and the pattern
+registers return to their reset values. ``rpt_valid`` falls on the first edge
+of reset, and a beat shown and not taken is lost. An APB transfer pending
+across the core reset ends with ``apb_slverr`` = 1, and it may or may not have
+taken effect. A transfer that starts while the core is in reset waits and is
+served once the core is out of reset (after clearing).
+
+An APB reset alone returns the bridge to idle. A core access already requested
+completes in the core (once) and its result is discarded. Core state, windows
+and reports are unaffected.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The core reset must reach the top's registers, each partition's pin register
+and the registers inside the partitions. Because ``rst_n`` can fall at any
+time, the output of the reset synchronizer changes at any time too, and a
+register that uses it as a synchronous reset may miss the first rising ``clk``
+edge. By the second edge the top's registers and the partitions' pin registers
+hold their reset values, and at the third every register inside the
+partitions does, including those behind clock gates, whose enables the reset
+forces on. The ``igs_sync`` stages without reset refill from their inputs
+within two edges. Three edges are therefore enough, and 8 cycles leave five to
+spare. The release asks nothing of the length, because the synchronizer holds
+the reset for two more edges after ``rst_n`` rises.
+
+The core reset need not last a ``pclk`` cycle. The bridge learns of it through
+``core_busy``, which is set in reset and stays set through the 256 cycles of
+clearing, so it is high for more than 25 ``pclk`` cycles and is always seen.
+
+On the APB side the bridge registers are reset by the second rising ``pclk``
+edge after ``presetn`` falls, for the same reason as above, and the two
+``igs_sync`` instances on ``pclk`` (acknowledge and ``core_busy``) have no
+reset and refill within two edges. ``presetn`` low for 3 ``pclk`` cycles covers
+both with one cycle to spare. A request that the bridge raised just before its
+reset stays high for at least one ``pclk`` cycle (10 ``clk`` cycles), which is
+long enough for the core to see it and serve it once.
+
+Stream and bin rule
+-------------------
+
+All ``ds_*`` fields other than ``ds_valid`` are ignored when ``ds_valid`` = 0,
+and ``mac_sym_count`` is read only with ``mac_win_start``. The residual LSB is
+1/16 of the decided point LSB.
+
+A subcarrier is *used* when ``ds_valid`` = 1 and ``ds_excl`` = 0. Within a
+symbol, used subcarriers are numbered 0, 1, 2, ... in arrival order, starting
+again at ``ds_sos``. Used subcarrier u of a symbol belongs to bin ``u / 8``
+(integer division), at position ``u mod 8``. Bins 0 to 511 exist. A used
+subcarrier of bin 512 or above is dropped (it adds to nothing) and counted in
+``SUBC_DROPS``.
+
+A bin *closes* in one of two ways:
+
+* with its eighth used subcarrier (position 7), a *last* close, which includes
+  that subcarrier.
+* at the next ``ds_sos`` (with ``ds_valid``) if it holds 1 to 7 used
+  subcarriers, a *flush* close, which does not include the ``ds_sos``
+  subcarrier. The ``ds_sos`` subcarrier itself, if used, is used subcarrier 0
+  of the new symbol.
+
+At most one close happens per cycle. A partial bin that is open when no further
+``ds_sos`` arrives stays open.
+
+Each close carries the *window flag* of its bin, latched at the bin's first
+used subcarrier (position 0). The flag is 1 when that subcarrier lies in a
+window symbol (see `Window sequence`_). Only closes with the window flag set
+update the accumulators. Excluded subcarriers and dropped subcarriers never
+update anything.
+
+For example, a symbol with 17 used subcarriers gives last closes of bins 0 and
+1, and bin 2 holds one subcarrier until the next ``ds_sos`` flushes it. If that
+next symbol has one used subcarrier, its bin 0 is flushed by the ``ds_sos``
+after it, one cycle later at the earliest.
+
+Index check: for a valid subcarrier without ``ds_sos`` that follows a valid
+subcarrier of the same symbol, ``ds_index`` must equal the previous valid
+subcarrier's index plus one (modulo 8192). Otherwise ``INDEX_ERRORS`` counts
+one. The index has no other effect. After a core reset no symbol is open until
+the first ``ds_sos``, so subcarriers before it are not checked. They are still
+grouped into bins from 0, with the window flag 0.
+
+Reference generators
+--------------------
+
+Pattern k has a root ``u`` (ROOT, 12 bits), a length ``N`` (LEN, 12 bits,
+2 to 4095), a phase scale ``SCALE`` (23 bits, software writes
+``round(2^23 / N)``) and a 16-bit cover code (COVER).
+
+Within a symbol, valid subcarriers (used or excluded) are numbered n = 0, 1, 2,
+..., restarting at 0 on the ``ds_sos`` subcarrier. The Zadoff-Chu phase index
+is, exactly,
+
+``p(n) = u * n * (n + cf) mod 2N``, with ``cf = N mod 2``,
+
+which the generator computes by the recursion ``p(0) = 0``,
+``d(0) = u * (1 + cf) mod 2N``, ``p(n+1) = (p(n) + d(n)) mod 2N``,
+``d(n+1) = (d(n) + 2u) mod 2N``. The ideal value is
+``exp(-j * pi * p(n) / N)``. The phase is kept in steps of pi/N modulo 2N
+because for an even length a phase taken modulo N is wrong by pi (with
+N = 3840, u = 7 and n = 33 the two differ by exactly N).
+
+Phase to amplitude: ``a = ((p * SCALE + 8192) >> 14) mod 1024`` (a 10-bit
+angle, 1024 steps per turn). With ``SIN(k) = floor(2047 * sin(pi * k / 512) +
+0.5)`` for k = 0 to 256, ``q = a >> 8`` and ``r = a mod 256``:
+
+====  =================  =================
+q     cos                sin
+====  =================  =================
+0     SIN(256 - r)       SIN(r)
+1     -SIN(r)            SIN(256 - r)
+2     -SIN(256 - r)      -SIN(r)
+3     SIN(r)             -SIN(256 - r)
+====  =================  =================
+
+The reference is ``ref_i = cos``, ``ref_q = -sin`` (12-bit two's complement,
+within +/-2047). In window symbol s (0 for the window's first symbol), if bit
+``s mod 16`` of COVER is 1, both components are negated. Outside a window s is
+taken as 0.
+
+The generator runs ahead of the stream. It has the value for the next valid
+subcarrier ready, and keeps the first values of a symbol so that the ``ds_sos``
+subcarrier and those right after it get their reference with no delay. After a
+write to any of its pattern registers the generator rebuilds these values, and
+it is *not ready* until done (at most 32 ``clk`` cycles). A strobe that arrives
+while any generator is not ready is dropped and counted.
+
+Correlator slice arithmetic
+---------------------------
+
+For a used subcarrier with residual (ri, rq) and reference (ci, cq):
+
+* ``PI = ri*ci + rq*cq`` and ``PQ = rq*ci - ri*cq`` (29-bit signed, exact);
+* scaled components ``pi = floor((PI + 64) / 128)``, ``pq = floor((PQ + 64) /
+  128)`` (arithmetic shift right by 7 after adding 64).
+
+A bin's pre-sum is the sum of pi (and pq) over its used subcarriers of one
+symbol (at most 8, fits 24 bits signed). At each in-window close, the pre-sums
+are added to the bin's 32-bit I and Q sums. The longest window (255 symbols, 8
+subcarriers a bin) gives at most 2,040 * 1,048,064 = 2,138,050,560 < 2^31, so
+the sums cannot overflow and there is no saturation.
+
+Accumulate word (slice): bits [31:0] I sum, [63:32] Q sum, two's complement.
+Bin b lives in bank ``b mod 2`` (bank 0 even, bank 1 odd) at address ``b >> 1``.
+Each lane has its own two banks.
+
+Estimator power arithmetic
+--------------------------
+
+For a used subcarrier, signal power ``sp = di^2 + dq^2`` (decided point) and
+residual power ``rp = ri^2 + rq^2`` are exact. Per bin and symbol the pre-sums
+``SP`` (27 bits) and ``RP`` (34 bits) and the count ``c`` (1 to 8) are formed.
+At each in-window close the word is incremented by ``c``,
+``floor((SP + 2^13) / 2^14)`` and ``floor((RP + 2^9) / 2^10)``.
+
+Power word: [31:0] residual sum R (32 bits), [52:32] signal sum S (21 bits),
+[63:53] count n (11 bits), unsigned. The longest window gives n <= 2,040,
+S <= 255 * 4,096 = 1,044,480 < 2^21 and R <= 255 * 2^24 < 2^32, so no field can
+overflow. The banks are arranged as in the slice.
+
+Unscaled, the same window would need 11 bits of count, 34 of signal power and
+42 of residual power. The scaling keeps the results within one quarter-dB step
+of unscaled arithmetic when the bin's mean residual power is at least 2^12
+(residual rms of 64 LSB) and the mean signal power at least 2^16 (decided rms
+of 256 LSB). Below that range the results are still defined by the formulas
+here.
+
+Accumulate pipeline
+-------------------
+
+Edges are counted from the stream's input register.
+
+=====  ================================================================
+edge   register
+=====  ================================================================
+1      input register (top, at the west pins), ds_* and mac_* fields
+2      bin rule, close events, reference values (top, one copy per
+       partition)
+3      partition input register
+4      first product stage, SRAM read address captured (read slot A)
+5      complex product, scaled, or read slot B
+6      pre-sum or closed bin value, registered SRAM read data aligned here
+7      write data register (old sum + pre-sum, or bypassed sum)
+8      SRAM write
+=====  ================================================================
+
+Latency from the input port to the accumulator write is 8 cycles (limit 9).
+The path from registered SRAM read data to write data is one cycle.
+
+Each bank is 1RW and is arbitrated every cycle. The write of every close goes at
+edge 8. A close whose bin has no earlier close of the same bin in the previous
+five cycles needs a read. It takes edge 4 when no write holds that bank there,
+else edge 5. A close whose bin is still in flight (an earlier close of the same
+bin within the previous five cycles) skips its read and takes the newest
+in-flight sum instead of the SRAM word. The bin rule guarantees that one bank
+sees at most two distinct bins close within any eight cycles, and with that,
+one of edges 4 and 5 is always free when a read is needed. This schedule is
+checked exhaustively (every pattern of closes with gaps of one to five cycles
+that the bin rule can produce).
+
+The estimator's power banks use the same pipeline and the same schedule. The
+outcome of two updates that meet on one lane is listed in the "Interface"
+document, section "Requests that meet". A slot schedule fixed by cycle parity
+was not used, because two bins of one bank closing one cycle apart would then
+miss the nine-cycle limit.
+
+Window sequence
+---------------
+
+The sequencer states (core) are CLEAR, IDLE, ARMED, ACCUM and DONE. The
+estimator's readout has its own states RO_IDLE, RO_READ and RO_REPORT.
+
+* A strobe (``mac_win_start``) is *accepted* when CTRL.EN = 1, the sequencer is
+  IDLE, no readout is in RO_READ (including the cycles between the sequencer
+  starting a readout and the estimator reporting it), every generator is ready
+  and ``mac_sym_count`` is not 0. Otherwise it is dropped and ``STROBE_DROPS``
+  counts one. An accepted strobe sets M = ``mac_sym_count`` and the state
+  ARMED.
+* ARMED: the first ``ds_sos`` subcarrier arriving at least one cycle after the
+  strobe opens the window. Window symbol 0 begins with it, and the state is
+  ACCUM. A ``ds_sos`` in the same cycle as the strobe does not open it.
+* ACCUM: window symbols are 0 to M-1. The M-th ``ds_sos`` after the opening one
+  ends the window (state DONE), and that ``ds_sos`` subcarrier belongs to no
+  window. The window's last partial bin closes (flush) on that ``ds_sos`` and
+  belongs to the window. The partial bin of the symbol before the window closes
+  on the opening ``ds_sos`` and belongs to no window.
+* B = largest (bin + 1) over the window's in-window closes, or 1 if there were
+  none. Bin 0 is always reported.
+* DONE: 8 cycles after the closing ``ds_sos`` left the bin rule (every write has
+  landed), and once no report is streaming and no readout runs, the sequencer
+  pulses ``win_start`` with ``win_bins`` = B to the estimator and returns to
+  IDLE.
+* RO_READ: the estimator reads bins 0 to B-1 (its power word and lane 0 to
+  LANES-1 of every slice), computes the results, writes them to its result
+  banks, and clears each accumulate word it read. Then RO_REPORT.
+* RO_REPORT: bins 0 to B-1 stream, LANES beats a bin. A new window may be
+  accepted and may accumulate meanwhile, and its readout waits for RO_IDLE.
+
+RO_READ lasts at least ``2*LANES*B`` and at most ``12*B + 64`` cycles from
+``win_start``. DONE lasts at least 8 cycles. With ``rpt_ready`` held at 1,
+RO_REPORT lasts at most ``LANES*B + 16`` cycles.
+
+Because readout clears every word it reads and no word at or above B was
+written in the window, every bank is zero when the next window opens. Pattern
+register writes while ARMED or ACCUM are refused with ``apb_slverr`` and have
+no effect.
+
+Estimator results
+-----------------
+
+Per bin the estimator has n, S and R from the power word, and per pattern CI
+and CQ (32-bit signed). The integer definitions are:
+
+* ``LG(x)`` for integer x >= 1: e = floor(log2 x); m = the 8 bits below the
+  leading one (``(x >> (e-8)) mod 256`` if e >= 8, else ``(x << (8-e)) mod
+  256``); ``LG(x) = 128*e + T[m]`` with ``T[m] = floor(128*log2(1 + m/256) +
+  0.5)``, m = 0 to 255.
+* Normalized square: ``a = |CI|``, ``b = |CQ|`` (unsigned), L = bit length of
+  max(a, b) (0 when both are 0), ``sh = max(0, L - 16)``, ``a' = a >> sh``,
+  ``b' = b >> sh``, ``M' = a'^2 + b'^2``. If M' > 0,
+  ``LGM = LG(M') + 256*sh``.
+* ``LA2 = 2816`` (128 * log2(2047^2), rounded).
+* ``QDB(D) = (D * 6165 + 32768) >> 16`` for D >= 0 (log2 units of 1/128 to
+  quarter-dB).
+* ``HQ[k] = floor(40*log10(1 + 10^(-k/40)) + 0.5)`` for k = 0 to 63, and 0 for
+  k >= 64.
+
+The interference field INT gives the interference in quarter-dB below the
+bin's signal:
+
+* n = 0 or M' = 0: 255;
+* else S = 0: 0;
+* else ``DI = LG(S) + LG(n) + LA2 + 1024 - LGM``; INT = 0 if DI <= 0, else
+  min(255, QDB(DI)).
+
+The MER cost field MC gives the quarter-dB by which the neighbor would lower
+the bin's MER:
+
+* n = 0 or M' = 0: 0;
+* else R = 0: 255;
+* else ``DX = 512 + LGM - LG(n) - LA2 - LG(R)``, ``z = QDB(|DX|)``;
+  MC = min(255, z + HQ[z]) if DX >= 0, else MC = HQ[z].
+
+In physical terms, with decided-point units, the signal is ``Ps = 2^14 S / n``,
+the residual ``Pn = 4R / n`` and the interference
+``Pk = 64 |C|^2 / (n^2 * 2047^2)``. Then INT = 40 log10(Ps/Pk) and
+MC = 40 log10(1 + Pk/Pn), both saturating to 0..255.
+
+Result word of bin b (256x128 bank ``b mod 2``, address ``b >> 1``): pattern k
+at bits [16k+15:16k], with INT in [16k+7:16k] and MC in [16k+15:16k+8]. A
+result word is written whole, once both lanes of its bin are done, because the
+256x128 has no write mask.
+
+Report
+------
+
+The report carries bins 0 to B-1 in order, LANES beats per bin, four patterns
+per beat. The beat layout and the handshake are given in the "Interface"
+document, section "Report stream".
+
+Register file and APB crossing
+------------------------------
+
+The register file sits in the core domain. The registers and the APB transfer
+as seen at the ports are given in the "Interface" document, sections
+"Registers" and "APB transfer". The crossing works as follows.
+
+The bridge (``pclk``) holds address, write data and direction in registers
+without reset, changed only when a transfer starts, and passes a request level
+to the core through ``igs_sync``. The core performs the access once when it sees
+the synchronized request rise, writes read data and an error flag into a
+register without reset, and raises an acknowledge level. The bridge completes
+the APB transfer (``apb_ready`` = 1 for one ``pclk`` cycle, from a flip-flop)
+when the synchronized acknowledge is high, with data and error captured in its
+own ``pclk`` registers. It then lowers the request and starts no new request
+until it sees the acknowledge low.
+
+The core's request detector resets to "seen", so after a core reset it serves
+only a request that it has seen low and then high. The core passes a
+``core_busy`` level (1 in reset and during clearing, from a flip-flop whose
+reset value is 1) to the bridge through ``igs_sync``. A pending transfer
+(request raised, acknowledge not yet seen) ends with ``apb_ready`` = 1 and
+``apb_slverr`` = 1 once the bridge sees ``core_busy``. A transfer that starts
+while ``core_busy`` is seen waits. ``apb_ready`` is never driven low by the
+reset of the other domain, so the master and the bridge always agree on where
+a transfer stands.
+
+Partitions
+----------
+
+Every partition input is registered at the pin (edge 3 for the stream), except
+the estimator's ``rpt_ready``. Every partition output comes from a flip-flop.
+Every boundary path therefore runs from a flip-flop to a flip-flop, apart from
+``rpt_ready``, which drives the enable of the report output register directly
+because a registered ready would lose or repeat a beat. Its path (500 ps input
+budget, a short top wire and the enables of about 66 flip-flops) fits in the
+cycle.
+
+In readout the estimator is the master. It sends one request to all four slices
+and takes four 64-bit answers at a fixed latency. The partition ports and the
+readout timing are listed in the "Interface" document, section "Partition
+ports".
+
+Scan
+----
+
+Scan is full, with chains inside each partition and never across clocks. There
+are 13 chains on ``scan_in[12:0]`` and ``scan_out[12:0]``: two in each slice,
+two in the estimator, two on ``clk`` and one on ``pclk`` in the top. Every
+partition has real clock gates, with the test enable on ``scan_en``. The chain
+numbering is given in the "Interface" document.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, first estimated at 350 x 175 um and fixed at RTL
+freeze from the partitions' measured areas at 54% utilization for the slice
+and 52% for the estimator (cells and macros over the core area). Data flows
+from west to east.
+
+The slices, about 130 x 80 um each, stand in two rows of two. Each has its
+interface pins on one long edge, and the upper row is mirrored about x, so all
+four face a spine about 14 um tall between the rows with the same pin order.
+The spine holds all top logic. The input registers sit at its west end, each
+slice's generators and repeater registers sit against that slice's pins, and
+the estimator's interface is at its east end. The estimator, about 75 x 170 um,
+takes the east side at full height with its report pins on its east edge.
+Plain channels between partitions are at most 12 um wide.
+
+The stream, MAC strobes, ``clk`` and ``rst_n`` are on the west edge, the report
+on the east, APB on the north and scan on the south. Partitions route M1 to M6
+and leave a third of their M6 tracks free, as bands between their own M6
+straps, for the top. The top routes to M7, and M8 and M9 carry only power.
+Static IR drop is held to 1.5% at each level, so the two levels together stay
+within 3%. The derivation is in the "Floorplan" document.
+
+Clock distribution and latency budget
+-------------------------------------
+
+The ``clk`` pin is on the west edge at the spine. A buffered trunk runs along
+the spine with a tap for each partition's clock pin (at the middle of its
+interface edge) and a delayed branch for the top's own registers. Every
+flip-flop and SRAM clock pin at every level aims at one target arrival T,
+first set at 470 ps at SS against the 595 ps limit. Each partition's budget at
+its clock pin is T minus its own measured mean internal insertion, with SRAM
+clock pins counted at their effective latency. The spread inside a partition
+is held to 50 ps (limit 80 ps), and the flat arrival at each partition's clock
+pin must lie within 25 ps of its budget, so the skew across the design stays
+within 100 ps.
+
+Port budgets count from the mean clock arrival at the block's registers, so the
+chip delivers ``clk`` to this block early by T. The method and the planned
+figures are in the "Clock latency budget" document, and the chip-level view in
+the "Integration notes".
