@@ -1,0 +1,31 @@
+# Top power grid: M8 and M9 over the die, M7 down to the partitions' M6 straps
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Spine and edge bands
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen puts the V6 cuts 34 nm apart, and the deck wants 45 nm.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+# Stock V8 arrays break the GDS wire check between the wide straps.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# Each partition brings its supply pins on M6. The top's M7 straps cross
+# them, so the macro grid only adds the vias.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {igs_slice igs_est} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,0 +1,38 @@
+include = "signoff/igs_slice.limits.toml"
+design = "designs/igs_slice.json"
+
+[files]
+synth = "build/flow/igs_slice/results/asap7/igs_slice/base/1_2_yosys.v"
+odb = "build/flow/igs_slice/results/asap7/igs_slice/base/6_final.odb"
+gds = "build/flow/igs_slice/results/asap7/igs_slice/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/igs_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/igs_slice.sdc"]
+
+# Boundary budget of the partition pins, as the partition constraints derive it
+[[timing.port]]
+name = "*"
+input_ns = [0.035, 0.6]
+output_ns = [-0.035, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the partition flow after synthesis; the RTL ties scan_out low"
+
+# In the estimator, which the top's bench simulates around the slices
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]

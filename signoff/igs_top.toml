@@ -1,0 +1,93 @@
+include = "signoff/igs_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/igs_top/results/asap7/igs_top/base/1_2_yosys.v"
+odb = "build/flow/igs_top/results/asap7/igs_top/base/6_final.odb"
+gds = "build/flow/igs_top/results/asap7/igs_top/base/6_final.gds"
+
+# SRAMs inside the partitions, for simulation of the RTL
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Hardened partitions, by the views written from their own databases
+[[macro]]
+name = "igs_slice"
+lef = "build/flow/igs_top/views/igs_slice.lef"
+gds = "build/flow/igs_slice/results/asap7/igs_slice/base/6_final.gds"
+lib = { slow = "build/flow/igs_top/views/igs_slice_slow.lib", typical = "build/flow/igs_top/views/igs_slice_typical.lib", fast = "build/flow/igs_top/views/igs_slice_fast.lib" }
+
+[[macro]]
+name = "igs_est"
+lef = "build/flow/igs_top/views/igs_est.lef"
+gds = "build/flow/igs_est/results/asap7/igs_est/base/6_final.gds"
+lib = { slow = "build/flow/igs_top/views/igs_est_slow.lib", typical = "build/flow/igs_top/views/igs_est_typical.lib", fast = "build/flow/igs_top/views/igs_est_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/igs_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/igs_top.sdc"]
+
+# Ports that the specification gives no budget: scan in both modes, and the
+# functional ports while the core clock runs at the shift rate.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the partition and top flows after synthesis; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets at the ports, each asserted at once and released through igs_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "the reset synchronizers hold no scan flip-flop, so shift leaves them as in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request"]
+reason = "APB request level, passed to the core through igs_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_seq.core_busy"]
+reason = "acknowledge and core_busy levels, passed to the bridge through igs_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_addr", "u_apb_bridge.request_wdata"]
+reason = "held in the bridge from the start of a transfer, and used by the core only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata", "u_regs.response_error"]
+reason = "held in the core from the access until the request falls, and taken by the bridge only after the synchronized acknowledge rises"
