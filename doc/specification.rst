@@ -98,11 +98,15 @@ Reset of one domain alone
 
 A core reset alone returns all core state to its reset value and clears the
 banks. The window and the report in progress are lost, and the pattern
-registers return to their reset values. ``rpt_valid`` falls on the first edge
-of reset, and a beat shown and not taken is lost. An APB transfer pending
+registers return to their reset values. ``rpt_valid`` falls on the second or
+third ``clk`` edge after ``rst_n`` falls (the reset synchronizer and the
+estimator's pin register), and a beat shown and not taken is lost. An APB transfer pending
 across the core reset ends with ``apb_slverr`` = 1, and it may or may not have
-taken effect. A transfer that starts while the core is in reset waits and is
-served once the core is out of reset (after clearing).
+taken effect. A transfer that starts while the bridge sees the core in reset
+(``core_busy``) waits and is served once the core is out of reset (after
+clearing). The bridge sees ``core_busy`` two or three ``pclk`` edges after
+``rst_n`` falls, so a transfer whose request was raised in that interval is
+pending across the reset and ends with ``apb_slverr``.
 
 An APB reset alone returns the bridge to idle. A core access already requested
 completes in the core (once) and its result is discarded. Core state, windows
@@ -248,7 +252,8 @@ Estimator power arithmetic
 
 For a used subcarrier, signal power ``sp = di^2 + dq^2`` (decided point) and
 residual power ``rp = ri^2 + rq^2`` are exact. Per bin and symbol the pre-sums
-``SP`` (27 bits) and ``RP`` (34 bits) and the count ``c`` (1 to 8) are formed.
+``SP`` (27 bits) and ``RP`` (35 bits, since eight full-scale residuals reach
+2^34) and the count ``c`` (1 to 8) are formed.
 At each in-window close the word is incremented by ``c``,
 ``floor((SP + 2^13) / 2^14)`` and ``floor((RP + 2^9) / 2^10)``.
 
@@ -259,10 +264,11 @@ overflow. The banks are arranged as in the slice.
 
 Unscaled, the same window would need 11 bits of count, 34 of signal power and
 42 of residual power. The scaling keeps the results within one quarter-dB step
-of unscaled arithmetic when the bin's mean residual power is at least 2^12
-(residual rms of 64 LSB) and the mean signal power at least 2^16 (decided rms
-of 256 LSB). Below that range the results are still defined by the formulas
-here.
+of unscaled arithmetic for full bins (eight used subcarriers a close) whose
+mean residual power is at least 2^12 (residual rms of 64 LSB) and mean signal
+power at least 2^16 (decided rms of 256 LSB). Partial bins at the edge of that
+range round a pre-sum of only a few units, and stay within two steps. Below
+that range the results are still defined by the formulas here.
 
 Accumulate pipeline
 -------------------
@@ -291,9 +297,14 @@ edge 8. A close whose bin has no earlier close of the same bin in the previous
 five cycles needs a read. It takes edge 4 when no write holds that bank there,
 else edge 5. A close whose bin is still in flight (an earlier close of the same
 bin within the previous five cycles) skips its read and takes the newest
-in-flight sum instead of the SRAM word. The bin rule guarantees that one bank
-sees at most two distinct bins close within any eight cycles, and with that,
-one of edges 4 and 5 is always free when a read is needed. This schedule is
+in-flight sum instead of the SRAM word. The bin rule gives two guarantees.
+One bank sees at most two distinct bins close within any eight cycles. Two
+closes of one bin within five cycles happen only for bin 0 at ``ds_sos`` (runs
+of short symbols), and every close in the five cycles after the later one is
+again bin 0. With both, one of edges 4 and 5 is always free when a read is
+needed. The first guarantee alone is not enough: on one bank, bin 0 closing at
+cycles 0 and 1 and another bin at cycle 4 would find both read slots held by
+writes, but the bin rule cannot produce that sequence. This schedule is
 checked exhaustively (every pattern of closes with gaps of one to five cycles
 that the bin rule can produce).
 
