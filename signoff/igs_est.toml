@@ -25,7 +25,7 @@ sdc = ["constraints/igs_est.sdc"]
 # Boundary budget of the partition pins, as the partition constraints derive it
 [[timing.port]]
 name = "rpt_ready"
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "*"

@@ -1,0 +1,55 @@
+# Estimator, hardened partition
+
+export DESIGN_NAME = igs_est
+export DESIGN_NICKNAME = igs_est
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
+export VERILOG_INCLUDE_DIRS = rtl
+export SDC_FILE = constraints/igs_est.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The platform assigns DONT_USE_CELLS after this file is read, so only an
+# override keeps DFFHQx4 out. It has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = flow/scripts/outline.tcl
+export FOOTPRINT_TCL = flow/scripts/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/floorplan_post.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export PDN_TCL = flow/scripts/pdn.tcl
+export POST_PDN_TCL = flow/scripts/m6_bands.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+# Cells and SRAMs over the core, and the outline's width over its height
+export IGS_UTILIZATION = 52
+export IGS_ASPECT = 0.441
+# Cell area growth from the scan netlist to the placed database (run 2)
+export IGS_PLACE_GROWTH = 1.03
+# Fraction of each M6 strap gap left to the top
+export IGS_M6_BAND_SHARE = 0.40
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/place_report.tcl
