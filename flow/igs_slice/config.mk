@@ -40,7 +40,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 # Cells and SRAMs over the core, and the outline's width over its height
 export IGS_UTILIZATION = 54
-export IGS_ASPECT = 1.625
+export IGS_ASPECT = 1.78
 # Cell area growth from the scan netlist to the placed database (run 2)
 export IGS_PLACE_GROWTH = 1.06
 # Fraction of each M6 strap gap left to the top
@@ -53,3 +53,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_report.tcl
+
+# Clock tree
+export IGS_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/cts_post.tcl
+# Hold is repaired at both corners to 15 ps, since flat timing at the top
+# reads hold inside a partition a few ps worse than the partition run does.
+export HOLD_SLACK_MARGIN = 15
