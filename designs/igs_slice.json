@@ -51,7 +51,18 @@
     ],
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short_symbols",
+      "+test=stalls",
+      "+test=long_window",
+      "+test=window_edges",
+      "+test=saturation",
+      "+test=strobes",
+      "+test=zc_lengths",
+      "+test=drops",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=both_resets"
     ]
   },
   "spec": "doc/specification.rst",
