@@ -165,3 +165,145 @@ Not run
 Gate-level simulation of the new checks was not run, because no final
 netlist exists yet. The mutant draws were the default ones, and no other seed
 was tried.
+
+Partition benches
+-----------------
+
+The partition configurations simulate the top-level bench with the mutant
+inside ``u_slice_0`` or ``u_est``, so a change in the accumulator's slot and
+bypass logic shows only through the bin rule, the readout and the result
+arithmetic. We added a bench at each partition's own pins, written from the
+"Interface" document (section "Partition ports") and from the arithmetic and
+the accumulate schedule of the specification, and listed it as an
+``[[extra_bench]]`` of ``signoff/igs_slice.toml`` and ``signoff/igs_est.toml``.
+
+Both benches hold the bin rule themselves. They send symbols of 1 to 4,096
+used subcarriers with excluded and idle cycles between them, so every close
+that reaches the pins is one the top can produce. Runs of one to three used
+subcarriers a symbol follow a symbol that leaves a partial bin of 1 to 31
+subcarriers, which gives flushes of bin 0 on every cycle or every few cycles,
+a flush of bin 1, 2 or 3 followed by bin 0, and a last close followed by the
+flush of the next bin, at gaps of one to five cycles. Bins outside a window
+keep closing during every readout.
+
+``tests/extra/slice_tb.sv`` computes each lane's product and pre-sum and keeps
+the 32-bit sums of all 512 bins. It reads every bin of both lanes with
+requests two to four cycles apart and compares ``rd_data`` after edge t+2
+exactly, then reads again and expects zeros. The first requests after a reset
+are sampled on the edge after the last clearing write. A reset is also
+applied in mid-window and after part of a readout, followed by a readout
+right after clearing and by short-symbol traffic.
+
+``tests/extra/est_tb.sv`` keeps n, S and R of every bin and answers each
+request as four slices would: the word goes on ``rd_data`` for the one cycle
+that the estimator samples (t0+4) and is cleared, and noise is driven on
+every other cycle. The bench computes INT and MC with the LG, QDB and HQ
+definitions of the specification and checks every beat, ``rpt_last``, data
+held while waiting, the RO_READ and RO_REPORT bounds and ``st_clear_done``.
+Slice sums run from 0 to 2,138,050,560 in magnitude and the stream's
+residual and decided values are drawn at every bit width, so each run reaches
+every branch of INT and MC (it prints the count of each). Windows have B = 1
+with and without closes, B = 512 from a 4,096-subcarrier symbol, and short
+windows of B = 1 to 4. ``rpt_ready`` is held high, toggled every cycle,
+random, low on the first beat, or stalled for 5 to 30 cycles. Resets fall in
+a window, in RO_READ and in RO_REPORT.
+
+The slice bench runs ``+test=mixed``, ``full`` and twice ``short``, and the
+estimator bench twice ``+test=windows``, ``short`` and ``full``, each with its
+own seed. Both have a watchdog, and each run simulates in well under a
+second.
+
+================================  =========  =========  ====
+item                              verify2    verify3    bar
+================================  =========  =========  ====
+``igs_slice`` mutants, all        27 of 30   27 of 30   26
+``igs_slice`` mutants, control    12 of 20   12 of 20   14
+``igs_est`` mutants, all          29 of 30   29 of 30   26
+``igs_est`` mutants, control      13 of 20   13 of 20   14
+================================  =========  =========  ====
+
+The "verify3" figures are from ``build/verify3/mut_slice2`` and
+``build/verify3/mut_est2`` (``signoff run ... --only bench,mutants``). The
+mutants check ran every run of the new benches without a mutant first, and
+each passed::
+
+    FAIL  mutants      1 of 2 items passed, 469 s                      (igs_slice)
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent, 1 set aside)
+    FAIL  mutants      1 of 2 items passed, 238 s                      (igs_est)
+            fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+We also ran each new bench alone against every drawn mutant, using the
+tool's own mutant builds (``+signoff_mutant=N``). The slice bench catches all
+39 mutants that the two benches catch together, and the estimator bench all
+42. The first estimator version missed ``igs_est_power.v:182`` (bit 20 of the
+open residual sum on a flush), because its residuals were either full scale
+or very small. Drawing the values at every bit width fixed that.
+
+The bars are still not met. Every remaining survivor is listed below, with
+what it changes and why no input that the specification allows shows it at
+the partition's pins. The tool's proof settled none of them.
+
+======  ========================================  ==============================================
+config  place and change                          why the pins do not show it
+======  ========================================  ==============================================
+slice   ``igs_slice.v:123``, ``rd_pending``       ``rd_data`` is loaded once more right after
+        reset to 1                                reset, before any request. The specification
+                                                  defines ``rd_data`` only as the word of a
+                                                  request.
+slice   ``igs_slice.v:80``, ``rd_en_q`` reset     The same, and the extra read in the first
+        to 1                                      cycle of clearing writes nothing.
+slice   ``igs_slice_lane.v:50``, enable of        The product registers also load in cycles
+        ``u_gate_partial`` (control and all)      without a used subcarrier. The next stage
+                                                  takes them only after a used one.
+slice   ``igs_slice_lane.v:171``, enable of       ``closed_i`` and ``closed_q`` also load
+        ``u_gate_closed``                         without a close. The add takes them on the
+                                                  edge after the close's own load, and a load
+                                                  on that edge comes too late to change them.
+slice   ``igs_accum.v:191``, ``load_early_sum``   ``early_sum`` loads without a close, or on
+        without ``ev_valid``, and                 every cycle. Its one use is on the next edge,
+        ``igs_clock_gate.v:9``, SE of             the same edge as any extra load.
+        ``u_gate_early_sum`` (all)
+slice   ``igs_accum.v:207``, ``read_sum``         ``read_sum`` also loads for a close at
+        loaded at distance 1                      distance 1, on the edge where the previous
+                                                  close takes it.
+slice   ``igs_accum.v:88``, ``need_read``         Extra reads in cycles without a close. Read
+        without ``ev_valid``                      data is taken only after a read that a close
+                                                  or a request asked for, and a slot B read
+                                                  needs a valid close.
+slice   ``igs_accum.v:178``, ``write_enable``     One more zero write to address 0 of both banks
+        held a cycle after clearing               after the last clearing write. Every word is
+                                                  zero then, so a request or a close after
+                                                  clearing reads zero either way.
+both    ``igs_accum.v:60``, ``write_zero`` in     A clearing or readout write counts as a close
+        ``stage4_valid`` (slice all, estimator    for the bypass, so a close of the same bin
+        control)                                  four or five cycles later would add a stale
+                                                  sum. Accumulation never meets readout or
+                                                  clearing ("Interface", section "Readout
+                                                  against accumulation"). In the estimator's
+                                                  mutant, real writes also leave the bypass, and
+                                                  the read then finds the new word in the bank.
+est     ``igs_accum.v:112``, ``slot_b_read_1``    The odd bank reads in every cycle and loses
+        inverted                                  its slot B read. Two different odd bins never
+                                                  close within five cycles, so that slot is
+                                                  never used.
+est     ``igs_accum.v:112``, ``power_req``        Extra reads of the odd power bank.
+        stuck at 1
+est     ``igs_est_report.v:87`` and ``:96``,      Extra reads of the other result bank, whose
+        result bank enables                       data is never selected.
+est     ``igs_est_readout.v:135`` and ``:148``,   The slice word also rotates in cycles with no
+        ``shift`` stuck at 1                      pattern valid, and a capture reloads it before
+                                                  the next pattern.
+est     ``igs_est_power.v:157``, reset term of    The open sums get no clock in reset. After
+        ``u_gate_sum`` (all)                      reset the bin starts empty, and its first
+                                                  subcarrier restarts them.
+======  ========================================  ==============================================
+
+The two mutants of ``write_zero`` become visible with a close of a bin one
+or two cycles after a request for the same bin. We left that case out,
+because the "Interface" document defines no outcome for readout and
+accumulation on one bank.
+
+Both benches also pass in RTL from random register and memory contents
+(Verilator ``--x-initial unique``, three seeds). Not run: gate-level
+simulation of the two benches, coverage with them, and other mutant draws
+(``--seed``).

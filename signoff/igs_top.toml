@@ -18,15 +18,15 @@ model = ["tb/models/fakeram_256x128.v"]
 # Hardened partitions, by the views written from their own databases
 [[macro]]
 name = "igs_slice"
-lef = "build/flow/igs_top/views/igs_slice.lef"
+lef = "build/top-views/igs_slice.lef"
 gds = "build/flow/igs_slice/results/asap7/igs_slice/base/6_final.gds"
-lib = { slow = "build/flow/igs_top/views/igs_slice_slow.lib", typical = "build/flow/igs_top/views/igs_slice_typical.lib", fast = "build/flow/igs_top/views/igs_slice_fast.lib" }
+lib = { slow = "build/top-views/igs_slice_slow.lib", typical = "build/top-views/igs_slice_typical.lib", fast = "build/top-views/igs_slice_fast.lib" }
 
 [[macro]]
 name = "igs_est"
-lef = "build/flow/igs_top/views/igs_est.lef"
+lef = "build/top-views/igs_est.lef"
 gds = "build/flow/igs_est/results/asap7/igs_est/base/6_final.gds"
-lib = { slow = "build/flow/igs_top/views/igs_est_slow.lib", typical = "build/flow/igs_top/views/igs_est_typical.lib", fast = "build/flow/igs_top/views/igs_est_fast.lib" }
+lib = { slow = "build/top-views/igs_est_slow.lib", typical = "build/top-views/igs_est_typical.lib", fast = "build/top-views/igs_est_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -91,3 +91,24 @@ reason = "held in the bridge from the start of a transfer, and used by the core 
 scheme = "qualified"
 from = ["u_regs.response_rdata", "u_regs.response_error"]
 reason = "held in the core from the access until the request falls, and taken by the bridge only after the synchronized acknowledge rises"
+
+# Code that no input sequence reaches
+[[coverage.exclude]]
+module = "igs_accum"
+text = ["need_read & busy_a & busy_b"]
+reason = "The schedule error is set only when a close finds both read slots taken. The bin rule never lets more than two distinct bins of one bank close within eight cycles, so one slot is always free. The flag is kept for the unit test of the accumulator."
+
+[[coverage.exclude]]
+module = "igs_accum"
+text = ["addr_1 = write_enable[1]"]
+reason = "A read in the second slot of the odd bank needs two different odd bins to close four cycles apart. Closes that near each other are always of consecutive bins or include bin 0, so only the even bank ever reads in its second slot."
+
+[[coverage.exclude]]
+module = "igs_zc_sin"
+text = ["default: magnitude = 11'd0"]
+reason = "The table index is the angle fraction r (0 to 255) or 256 - r (1 to 256), so codes 257 to 511 never occur."
+
+# Activity for power: the workload's measured stream, before the trailing checks
+[power]
+workload = "test=workload"
+to_ns = "workload_end_ns"

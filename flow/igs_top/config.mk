@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = igs_top
 export NUM_CORES = 4
 
 TOP_DIR = flow/igs_top
-TOP_VIEWS = build/flow/igs_top/views
+TOP_VIEWS ?= build/top-views
 
 # Synthesis
 export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
@@ -16,35 +16,63 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export SYNTH_BLACKBOXES = igs_slice igs_est
-export SYNTH_HIERARCHICAL = 0
+# Modules stay apart. Flattened, synthesis merges each generator's angle
+# register into its sine table as a registered ROM, which puts the phase
+# recursion and the table lookup into one cycle (-185 ps at the floorplan,
+# +0.08 ps with the hierarchy kept).
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 # The sine table of each generator is a 4096-bit ROM, mapped to logic.
 export SYNTH_MEMORY_MAX_BITS = 8192
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS after this file
+# is read, so only an override keeps it out.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 
-# Partition views, written from the partitions' placed databases at the slow
-# corner. They are absent until make top-views has run, which leaves the
-# partitions as black boxes in synthesis.
+# Partition views
+# They are absent until the views are written, which leaves the partitions
+# as black boxes in synthesis (enough for the early sign-off run).
+TOP_SLOW_VIEWS = $(wildcard $(TOP_VIEWS)/igs_slice_slow.lib $(TOP_VIEWS)/igs_est_slow.lib)
+TOP_FAST_VIEWS = $(wildcard $(TOP_VIEWS)/igs_slice_fast.lib $(TOP_VIEWS)/igs_est_fast.lib)
 export ADDITIONAL_LEFS = $(wildcard $(TOP_VIEWS)/igs_slice.lef $(TOP_VIEWS)/igs_est.lef)
-export ADDITIONAL_LIBS = $(wildcard $(TOP_VIEWS)/igs_slice_slow.lib $(TOP_VIEWS)/igs_est_slow.lib)
+# Synthesis checks the whole hierarchy before it makes the partitions black
+# boxes, so it needs the SRAM cells inside them too.
+TOP_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LIBS = $(TOP_SLOW_VIEWS) $(TOP_SRAM_LIBS)
 
-# The SRAM wrappers sit inside the partitions, but synthesis checks the whole
-# hierarchy before it makes the partitions black boxes, so it needs the SRAM
-# cells too.
-export ADDITIONAL_LIBS += $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+# Corners
+# SLVT is left out of synthesis and offered to timing repair only, from the
+# floorplan on, so that it goes to the generators' critical paths alone.
+export CORNERS = slow fast
+TOP_SLVT_SLOW = $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T))
+TOP_SLVT_FAST = $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLVT_SLOW) $(TOP_SLOW_VIEWS) $(TOP_SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLVT_FAST) $(TOP_FAST_VIEWS) $(TOP_SRAM_LIBS)
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/partitions.tcl
-export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/blockages.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Spine height, and the widest plain channel allowed
+export IGS_SPINE_HEIGHT = 25.92
+export IGS_CHANNEL_LIMIT = 12.0
 
 # Placement
-export PLACE_DENSITY = 0.55
-export GPL_ROUTABILITY_DRIVEN = 0
-export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TOP_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_report.tcl
 export SKIP_REPORT_METRICS = 1

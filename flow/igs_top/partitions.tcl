@@ -1,33 +1,37 @@
 # Partition placement
 source flow/igs_top/geometry.tcl
 
-# Upper slices are mirrored about x so that every slice faces the spine with
-# its interface edge, in the same pin order.
-set rows [list \
-    u_slice_0 $column_west $spine_top MX \
-    u_slice_1 $column_east $spine_top MX \
-    u_slice_2 $column_west [expr {$spine_bottom - $slice_height}] R0 \
-    u_slice_3 $column_east [expr {$spine_bottom - $slice_height}] R0 \
-    u_est $est_west $est_south R0]
-
-foreach {name x y orient} $rows {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "partition $name is not in the netlist"
+set block [ord::get_db_block]
+set slices {}
+set estimators {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        igs_slice { lappend slices [$inst getName] }
+        igs_est { lappend estimators [$inst getName] }
     }
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient
-    $inst setPlacementStatus FIRM
+}
+set slices [lsort -dictionary $slices]
+if {[llength $slices] != 4 || [llength $estimators] != 1} {
+    error "expected four slices and one estimator, found [llength $slices] and [llength $estimators]"
 }
 
-# Channels
-# The plain channels carry wires only, so they are closed to placement down to
-# the spine. Port buffers still go in the edge bands.
-set block [ord::get_db_block]
-foreach {x1 y1 x2 y2} [list \
-    [expr {$column_west + $slice_width}] $spine_top $column_east [expr {$spine_top + $slice_height}] \
-    [expr {$column_west + $slice_width}] [expr {$spine_bottom - $slice_height}] $column_east $spine_bottom \
-    [expr {$column_east + $slice_width}] $spine_top $est_west [expr {$spine_top + $slice_height}] \
-    [expr {$column_east + $slice_width}] [expr {$spine_bottom - $slice_height}] $est_west $spine_bottom] {
-    odb::dbBlockage_create $block \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+# Slices 0 and 1 take the upper row and 2 and 3 the lower one, west to east.
+# The upper row is mirrored about x, so every slice has its interface edge
+# on the spine with the same pin order along x.
+set lower_y [expr {$spine_bottom - $slice_height}]
+set places [list \
+    [lindex $slices 0] $column_west $spine_top MX \
+    [lindex $slices 1] $column_east $spine_top MX \
+    [lindex $slices 2] $column_west $lower_y R0 \
+    [lindex $slices 3] $column_east $lower_y R0 \
+    [lindex $estimators 0] $est_west $est_south R0]
+
+foreach {name x y orient} $places {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    utl::info FLW 753 [format "%s %s at %.3f %.3f to %.3f %.3f" $name [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }

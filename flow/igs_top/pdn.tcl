@@ -1,4 +1,5 @@
-# Top power grid: M8 and M9 over the die, M7 down to the partitions' M6 straps
+# Top power grid: rails and M5/M6 in the spine and channels, M7 down to the
+# partitions' M6 straps, M8 and M9 over the die
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -6,7 +7,20 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Spine and edge bands
+# Keep the top's M6 off the partitions
+# The abstracts leave the M6 bands open for signal routes, and a top strap
+# trimmed into a band would take them. These blockages hold the core grid's
+# M6 straps to the spine, channels and edge bands. They are removed again
+# right after pdngen, so signal routes can still use the bands.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {igs_slice igs_est}} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Core grid
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -18,14 +32,15 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# pdngen puts the V6 cuts 34 nm apart, and the deck wants 45 nm.
+# Stock V6 cuts stand 34 nm apart, and the deck wants 45 nm.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # Stock V8 arrays break the GDS wire check between the wide straps.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
-# Each partition brings its supply pins on M6. The top's M7 straps cross
-# them, so the macro grid only adds the vias.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {igs_slice igs_est} -halo {1.08 1.08 1.08 1.08}
+# Their supply pins are the M6 straps. The top's M7 straps cross every one of
+# them, so this grid only adds the vias.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {igs_slice igs_est} \
+    -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

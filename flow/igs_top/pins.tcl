@@ -20,21 +20,27 @@ proc ports_of {patterns} {
     return $names
 }
 
-# One group of pins, centred on a point of an edge, three tracks apart
+# One group of pins centred on a point of an edge, three tracks apart
+# West and east pins are on M4 and north and south pins on M5, whose tracks
+# start at 0.012 um with a pitch of 0.048 um.
 proc place_group {names edge centre} {
-    global die_width die_height
+    set die [[ord::get_db_block] getDieArea]
+    set width [ord::dbu_to_microns [$die xMax]]
+    set height [ord::dbu_to_microns [$die yMax]]
     set pitch 0.144
     set first [expr {$centre - $pitch * ([llength $names] - 1) / 2.0}]
+    set first [expr {0.012 + 0.048 * round(($first - 0.012) / 0.048)}]
     foreach name $names {
         switch $edge {
-            west  { set layer M4; set location [list 0 $first]; set size {0.24 0.024} }
-            east  { set layer M4; set location [list $die_width $first]; set size {0.24 0.024} }
-            north { set layer M5; set location [list $first $die_height]; set size {0.024 0.24} }
-            south { set layer M5; set location [list $first 0]; set size {0.024 0.24} }
+            west  { set layer M4; set location [list 0 $first]; set size {0.192 0.024} }
+            east  { set layer M4; set location [list $width $first]; set size {0.192 0.024} }
+            north { set layer M5; set location [list $first $height]; set size {0.024 0.192} }
+            south { set layer M5; set location [list $first 0]; set size {0.024 0.192} }
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         set first [expr {$first + $pitch}]
     }
+    utl::info FLW 761 [format "%d pins on the %s edge around %.3f um" [llength $names] $edge $centre]
 }
 
 # West: stream, MAC, clock and reset, centred on the spine
@@ -42,12 +48,18 @@ set west [ports_of {ds_valid ds_sos ds_excl ds_index* ds_res_i* ds_res_q* ds_dec
 set west [linsert $west [expr {[llength $west] / 2}] clk rst_n]
 place_group $west west $spine_middle
 
-# East: report, centred on the estimator
-place_group [ports_of {rpt_valid rpt_last rpt_ready rpt_data*}] east [expr {$est_south + $est_height / 2}]
+# East: report, level with the estimator's own report pins
+set report_heights {}
+foreach mterm [$est_master getMTerms] {
+    if {![string match rpt_* [$mterm getName]]} continue
+    set box [$mterm getBBox]
+    lappend report_heights [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set report_middle [expr {$est_south + ([tcl::mathfunc::min {*}$report_heights] + [tcl::mathfunc::max {*}$report_heights]) / 2}]
+place_group [ports_of {rpt_valid rpt_last rpt_ready rpt_data*}] east $report_middle
 
-# North: APB, over the channel between the upper slices
-set upper_channel [expr {($column_west + $slice_width + $column_east) / 2}]
-place_group [ports_of {pclk presetn apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_rdata* apb_ready apb_slverr}] north $upper_channel
-
-# South: scan, under the channel between the lower slices
-place_group [ports_of {scan_en scan_in* scan_out*}] south $upper_channel
+# North and south: APB and scan, over the channels between the slice columns
+set channel_middle [expr {($column_west + $slice_width + $column_east) / 2}]
+place_group [ports_of {pclk presetn apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_rdata* apb_ready apb_slverr}] \
+    north $channel_middle
+place_group [ports_of {scan_en scan_in* scan_out*}] south $channel_middle
