@@ -6,7 +6,11 @@ design work started, by working concrete cases through it. Findings R1 to R12
 come from the first review and S1 to S6 from a second one. Each was fixed in
 the plan or the specification, and no requirement was eased. A cover marked
 "planned" names a test or run that does not exist yet, and one marked "not
-run" names a test that is written but has no recorded run.
+run" names a test that is written but has no recorded run. The others pass:
+the bench runs named here are the twelve runs of the top-level testbench, all
+passing (``tb/run_bench.sh`` and the sign-off bench check recorded in the
+mutants and coverage run record), and the unit tests are those under
+``tests/``.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +29,9 @@ run" names a test that is written but has no recorded run.
      - serious
      - Banks arbitrated every cycle. Writes at edge 8, reads at edge 4 or 5,
        a bin still in flight takes the bypass and skips its read.
-     - Exhaustive check of close gaps of one to five cycles in the slice and
-       the estimator (planned), ``short_symbols`` case (not run)
+     - Exhaustive check of every pattern of closes with gaps of one to five
+       cycles (``tests/accum``, 3.4 million patterns, both field layouts),
+       ``short_symbols`` run, partition benches
    * - R2
      - ``rst_n`` falls after the core has acknowledged a read but before the
        bridge has seen it. The bridge completes from a stale acknowledge, or
@@ -34,23 +39,23 @@ run" names a test that is written but has no recorded run.
      - serious
      - Request detector resets to "seen", a transfer pending across a core
        reset ends with ``apb_slverr``, held read data has no reset.
-     - ``core_reset`` run with a reset in each cycle of a read and a write
-       (not run)
+     - ``core_reset`` run with a reset in each cycle of a read and a write,
+       ``tests/top`` APB test (80 reset offsets)
    * - R3
      - ``rpt_ready`` drops for one cycle. A registered ready is a cycle late,
        so a beat is lost or taken twice.
      - serious
      - ``rpt_ready`` is the one unregistered partition input and drives the
        report register enable.
-     - ``stalls`` case checking every beat once (not run), flat timing of
-       the path (planned)
+     - ``stalls`` run checking every beat once, estimator unit test with
+       four ready patterns, flat timing of the path (planned)
    * - R4
      - A 255-symbol window needs 34 bits of signal power, 42 of residual
        power and 11 of count, 87 bits in a 64-bit word.
      - serious
      - Word layout, rounding and shifts fixed in the specification, results
        within one quarter-dB step over the stated range.
-     - Model test at 255 symbols, ``long_window`` case (not run)
+     - Model test at 255 symbols (worst 0.59 steps), ``long_window`` run
    * - R5
      - Slice pin at 175 ps with sinks at 220 to 300 ps, estimator pin at
        225 ps with the same spread. Every budget holds, yet the skew is
@@ -72,14 +77,16 @@ run" names a test that is written but has no recorded run.
      - moderate
      - 16-bit cover codes indexed by symbol mod 16, short converter pipeline,
        one generator synthesized first.
-     - Cell count per unit from the first synthesis (planned)
+     - First synthesis: 2,230 cells a generator, 28,851 for the top's own
+       logic against 12,000 estimated. The estimate is missed, and the spine
+       grew from 14 to 25.92 um to hold it (top floorplan run record)
    * - R8
      - Interference power spans 93 dB in residual units, the 8-bit field
        holds 63.75 dB and had no reference.
      - minor
      - INT counted below the bin's signal power, MC defined from the same
        powers.
-     - Model test and ``saturation`` case at both ends (not run)
+     - Model test and ``saturation`` run at both ends
    * - R9
      - The close of the partial bin before a window rides on the window's
        opening ``ds_sos``. Flagged by the carrier, every window gets that bin
@@ -87,63 +94,65 @@ run" names a test that is written but has no recorded run.
      - minor
      - Each close carries the window flag of its own bin, latched at its
        first used subcarrier.
-     - ``window_edges`` case (not run)
+     - ``window_edges`` run
    * - R10
      - A strobe in the first cycle after a core reset is taken while the
        banks are cleared, and bin 0's first update meets the clearing.
      - minor
      - Strobes dropped and counted during clearing and readout, the core
        counts as in reset until clearing ends.
-     - ``strobes`` case and a strobe in the first cycle after reset (not
-       run)
+     - ``strobes`` run and a strobe in the first cycle after reset
+       (``core_reset`` run)
    * - R11
      - A flip-flop behind a gate enabled by ``in_valid`` keeps a random value
        through a synchronous reset and later drives an SRAM write enable.
      - minor
      - Every gate enable is forced on while its domain's reset is asserted.
-     - Gate-level simulation from random and all-ones starts, four-state
-       reset simulation (not run)
+     - Four-state reset simulation of the RTL (``tests/fourstate``),
+       gate-level simulation from random and all-ones starts (planned)
    * - R12
      - An M6 strap wider than 0.032 um spans five to seven tracks, so it
        always covers a track of a one-in-three reservation.
      - minor
      - Reservation made as bands of free M6 tracks between the straps, shown
        free in the abstracts.
-     - Floorplan check of the abstracts (free share at least a third), top
-       global route (planned)
+     - Floorplan check of the placed partitions (37.5% and 38.0% of M6
+       left to the top), top global route (planned)
    * - S1
      - Zadoff-Chu phase taken modulo N is wrong for even lengths. With
        N = 3840, u = 7 and n = 33 the phase is off by pi.
      - serious
      - Phase kept in steps of pi/N modulo 2N, with cf = N mod 2.
      - Model test against directly computed exponentials, ``zc_lengths``
-       case (not run)
+       run, generator unit test (N = 3840, u = 7 among others)
    * - S2
      - A pattern register written during a window has no defined effect.
      - moderate
      - Pattern writes refused with ``apb_slverr`` while ARMED or ACCUM, a
        strobe while a generator rebuilds is dropped and counted.
-     - Register unit test (planned), ``strobes`` case (not run)
+     - Register unit test (``tests/top``), ``strobes`` run with a strobe
+       swept across a pattern write
    * - S3
      - ``apb_ready`` dropped asynchronously by a core reset lets the master
        and the bridge disagree on whether a transfer ended.
      - serious
      - ``core_busy`` synchronized into ``pclk``, ``apb_ready`` from a
        ``pclk`` flip-flop that the bridge state follows.
-     - ``core_reset`` and ``both_resets`` runs (not run)
+     - ``core_reset`` and ``both_resets`` runs
    * - S4
      - A window with no symbols has no defined end and can hang the engine.
      - moderate
      - A strobe with ``mac_sym_count`` = 0 is dropped and counted, bin 0 is
        always reported with fields defined for n = 0.
-     - ``saturation`` case (not run)
+     - ``saturation`` run
    * - S5
      - Port delays had no stated arrival of the outside clock.
      - moderate
      - Port delays count from the mean clock arrival at the registers, so
        the chip delivers ``clk`` early by T. Stated in the constraints and
        the integration notes.
-     - Port budgets in the sign-off timing run (planned)
+     - Early sign-off of each level's constraints (passes), port budgets in
+       the full sign-off timing run (planned)
    * - S6
      - The clock budget left out the SRAMs' internal clock latency.
      - minor
