@@ -8,15 +8,20 @@ RTL = $(wildcard rtl/*.v rtl/*.vh)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,outline.tcl pins.tcl floorplan_post.tcl \
 	scan_swap.tcl macro_place.tcl pdn.tcl m6_bands.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_report.tcl)
+CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl)
+VIEW_SCRIPTS = $(addprefix flow/scripts/,views.tcl abstract.tcl)
+CHECK_SCRIPTS = $(addprefix scripts/,check_floorplan.tcl check_hold_buffers.tcl check_slvt.tcl \
+	check_clock_tree.tcl)
 
 # The flow gets a fixed thread count and none of our make flags
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth-slice floorplan-slice place-slice synth-est floorplan-est place-est \
-	check-floorplan pictures
+	cts-slice route-slice finish-slice views-slice cts-est route-est finish-est views-est \
+	check-floorplan check-slice check-est check-partitions signoff-slice signoff-est pictures
 
-all: place-slice place-est
+all: views-slice views-est
 
 # Hardened partitions
 # Each stage reruns from its own database when the files it reads change, and
@@ -46,10 +51,64 @@ build/check/$(1).log: build/flow/$(1)/results/asap7/$(1)/base/3_place.odb script
 		scripts/check_floorplan.tcl 2>&1 | tee $$@.tmp; \
 		status=$$$${PIPESTATUS[0]}; [ $$$$status -eq 0 ] && mv $$@.tmp $$@; exit $$$$status
 
+# The stages from the tree on run by the flow's do- targets, which check no
+# dependencies, so that a changed SDC does not send the flow back to synthesis.
+build/flow/$(1)/results/asap7/$(1)/base/4_cts.odb: \
+		build/flow/$(1)/results/asap7/$(1)/base/3_place.odb $(CTS_SCRIPTS)
+	$$($(1)_FLOW) clean_cts
+	$$($(1)_FLOW) do-cts
+
+build/flow/$(1)/results/asap7/$(1)/base/5_route.odb: build/flow/$(1)/results/asap7/$(1)/base/4_cts.odb
+	$$($(1)_FLOW) clean_route
+	$$($(1)_FLOW) do-route
+
+build/flow/$(1)/results/asap7/$(1)/base/6_final.gds: build/flow/$(1)/results/asap7/$(1)/base/5_route.odb
+	$$($(1)_FLOW) clean_finish
+	$$($(1)_FLOW) do-finish
+	$$($(1)_FLOW) do-gds
+
+# Views for the top: LEF abstract, Liberty at SS and at FF, each corner in a
+# session of its own, and the GDS
+build/flow/$(1)/views/$(1).done: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds \
+		$(VIEW_SCRIPTS) constraints/$(1).sdc
+	@mkdir -p build/flow/$(1)/views
+	for corner in slow fast; do \
+		env VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_FOLDER=build/flow/$(1)/views \
+			VIEW_ODB=$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef \
+			VIEW_SDC=constraints/$(1).sdc FLOW_HOME=$(FLOW_HOME) \
+			openroad -exit -no_splash -threads $(NUM_CORES) -log build/flow/$(1)/views/$(1)_$$$$corner.log \
+			flow/scripts/views.tcl > /dev/null || exit 1; \
+	done
+	env VIEW_LEVEL=$(1) VIEW_FOLDER=build/flow/$(1)/views VIEW_ODB=$$($(1)_RESULTS)/6_final.odb \
+		openroad -exit -no_splash -log build/flow/$(1)/views/$(1)_abstract.log \
+		flow/scripts/abstract.tcl > /dev/null
+	cp $$($(1)_RESULTS)/6_final.gds build/flow/$(1)/views/$(1).gds
+	touch $$@
+
+# Project checks on the final layout, one line each
+build/check/$(1)_final.log: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds $(CHECK_SCRIPTS) \
+		constraints/$(1).sdc
+	@mkdir -p build/check
+	status=0; \
+	for check in check_floorplan check_hold_buffers check_slvt check_clock_tree; do \
+		env CHECK_ODB=$$($(1)_RESULTS)/6_final.odb CHECK_SPEF=$$($(1)_RESULTS)/6_final.spef \
+			CHECK_LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) \
+			openroad -exit -no_splash -threads $(NUM_CORES) scripts/$$$$check.tcl 2>&1 \
+			| grep -E '^(PASS|FAIL|check_floorplan|Error)' || status=1; \
+		[ $$$${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done > $$@.tmp; \
+	cat $$@.tmp; [ $$$$status -eq 0 ] && mv $$@.tmp $$@; exit $$$$status
+
 build/flow/$(1)/place.png: build/flow/$(1)/results/asap7/$(1)/base/3_place.odb flow/scripts/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_ODB=$$< PICTURE_FILE=build/flow/$(1)/place_full.png \
 		openroad -no_splash -threads $(NUM_CORES) -gui -exit flow/scripts/picture.tcl
 	convert build/flow/$(1)/place_full.png -resize 360x360 -colors 8 PNG8:$$@
+
+build/flow/$(1)/route.png: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds flow/scripts/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_ODB=$$($(1)_RESULTS)/6_final.odb \
+		PICTURE_FILE=build/flow/$(1)/route_full.png \
+		openroad -no_splash -threads $(NUM_CORES) -gui -exit flow/scripts/picture.tcl
+	convert build/flow/$(1)/route_full.png -resize 360x360 -colors 16 PNG8:$$@
 endef
 
 $(eval $(call partition,igs_slice))
@@ -61,10 +120,29 @@ place-slice: $(igs_slice_RESULTS)/3_place.odb
 synth-est: $(igs_est_RESULTS)/1_synth.odb
 floorplan-est: $(igs_est_RESULTS)/2_floorplan.odb
 place-est: $(igs_est_RESULTS)/3_place.odb
+cts-slice: $(igs_slice_RESULTS)/4_cts.odb
+route-slice: $(igs_slice_RESULTS)/5_route.odb
+finish-slice: $(igs_slice_RESULTS)/6_final.gds
+views-slice: build/flow/igs_slice/views/igs_slice.done
+cts-est: $(igs_est_RESULTS)/4_cts.odb
+route-est: $(igs_est_RESULTS)/5_route.odb
+finish-est: $(igs_est_RESULTS)/6_final.gds
+views-est: build/flow/igs_est/views/igs_est.done
 
 check-floorplan: build/check/igs_slice.log build/check/igs_est.log
+check-slice: build/check/igs_slice_final.log
+check-est: build/check/igs_est_final.log
+check-partitions: check-slice check-est
 
-pictures: build/flow/igs_slice/place.png build/flow/igs_est/place.png
+# Sign-off of each partition, into its own folder
+signoff-slice: $(igs_slice_RESULTS)/6_final.gds
+	signoff run signoff/igs_slice.toml --out build/signoff-part/igs_slice
+
+signoff-est: $(igs_est_RESULTS)/6_final.gds
+	signoff run signoff/igs_est.toml --out build/signoff-part/igs_est
+
+pictures: build/flow/igs_slice/place.png build/flow/igs_est/place.png \
+	build/flow/igs_slice/route.png build/flow/igs_est/route.png
 
 # Top level
 include flow/top.mk

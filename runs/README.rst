@@ -4,25 +4,34 @@ Runs
 Each row is one run of one level. Slack is at SS (0.63 V, 100 C) for setup
 and FF for hold, with ideal clocks before the tree, 5% OCV, 10% on the SRAMs
 and the specification's uncertainty. Every SRAM timing rests on the
-typical-only fakeram Liberty, so the slack figures are estimates. Overflow is
-from a trial global route of the placed database, and the DRC count is
-``check_placement`` until the layout is routed. Cell counts include tap
-cells, and area is standard-cell area.
+typical-only fakeram Liberty, so the slack figures are estimates. At placement,
+overflow is from a trial global route and the DRC count is
+``check_placement``. At global route, slack uses global-route parasitics and
+DRC is the outcome of the detailed route that followed ("stopped" when it
+failed or was stopped). Final rows give the detailed router's violations,
+setup and hold from ``signoff``. Cell counts include tap cells, area is
+standard-cell area, and utilization counts cells, taps and SRAMs over the core.
 
-======  ===========  ==========  ========  ===========  ========  ========  ===  ===========  =======  ======
-run     level        stage       WNS (ps)  TNS (ps)     hold      overflow  DRC  area (um2)   util.    cells
-======  ===========  ==========  ========  ===========  ========  ========  ===  ===========  =======  ======
-1       igs_slice    placement   -68.3     -1,980.9     not run   not run   0    2,564.5      55.55%   21,474
-1       igs_est      placement   +6.4      0            not run   not run   0    2,350.6      52.43%   19,501
-2       igs_slice    placement   -2.9      -11.2        +11.2     not run   0    2,565.8      55.56%   21,478
-2       igs_est      placement   0.0       0            +0.31     not run   0    2,294.8      52.63%   19,098
-3       igs_slice    placement   -6.2      -13.9        +13.0     0         0    2,567.7      54.07%   21,533
-3       igs_est      placement   +40.4     0            +0.24     0         0    2,289.6      51.95%   19,055
-4       igs_slice    placement   -6.2      -13.9        +13.0     0         0    2,567.7      54.07%   21,533
-4       igs_est      placement   +59.6     0            +0.28     0         0    2,288.7      51.94%   19,036
-5       igs_slice    placement   -6.2      -13.9        +13.0     0         0    2,567.7      54.07%   21,533
-5       igs_est      placement   +59.6     0            +0.28     0         0    2,288.7      51.94%   19,036
-======  ===========  ==========  ========  ===========  ========  ========  ===  ===========  =======  ======
+===  =========  ============  ========  ========  ========  ========  =======  ==========  ======  ======
+run  level      stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      area (um2)  util.   cells
+===  =========  ============  ========  ========  ========  ========  =======  ==========  ======  ======
+1    igs_slice  placement     -68.3     -1,980.9  not run   not run   0        2,564.5     55.55%  21,474
+1    igs_est    placement     +6.4      0         not run   not run   0        2,350.6     52.43%  19,501
+2    igs_slice  placement     -2.9      -11.2     +11.2     not run   0        2,565.8     55.56%  21,478
+2    igs_est    placement     0.0       0         +0.31     not run   0        2,294.8     52.63%  19,098
+3    igs_slice  placement     -6.2      -13.9     +13.0     0         0        2,567.7     54.07%  21,533
+3    igs_est    placement     +40.4     0         +0.24     0         0        2,289.6     51.95%  19,055
+4    igs_slice  placement     -6.2      -13.9     +13.0     0         0        2,567.7     54.07%  21,533
+4    igs_est    placement     +59.6     0         +0.28     0         0        2,288.7     51.94%  19,036
+5    igs_slice  placement     -6.2      -13.9     +13.0     0         0        2,567.7     54.07%  21,533
+5    igs_est    placement     +59.6     0         +0.28     0         0        2,288.7     51.94%  19,036
+6    igs_slice  global route  -14.6     -42.3     +15.0     0         stopped  2,815       56%     21,870
+6    igs_est    global route  +21.5     0         not kept  0         stopped  2,563       54%     18,759
+7    igs_slice  global route  -3.9      -4.6      +13.7     0         stopped  2,799       56%     21,766
+7    igs_est    global route  +6.7      0         +15.0     0         stopped  2,554       54%     18,729
+8    igs_slice  final         +15.6     0         +13.0     0         0        2,759       56.21%  21,801
+8    igs_est    final         +38.7     0         +10.4     0         0        2,483       54.10%  18,756
+===  =========  ============  ========  ========  ========  ========  =======  ==========  ======  ======
 
 Records:
 
@@ -30,6 +39,9 @@ Records:
   first outline, the slice's missed setup)
 * Partitions, run 2: setup repair at placement
 * Partitions, runs 3 to 5: outline growth and a clean rebuild
+* Partitions, runs 6 to 8: clock tree and routing (the SRAM clock pins, the
+  slice's register tree, SRAM pins on the M4 tracks, the routed partitions,
+  their views and checks)
 
 The placed partitions of run 5:
 
@@ -38,3 +50,11 @@ The placed partitions of run 5:
 
 .. image:: igs_est_place.png
    :alt: igs_est after detailed placement, run 5
+
+The routed partitions of run 8:
+
+.. image:: igs_slice_route.png
+   :alt: igs_slice after detailed routing, run 8
+
+.. image:: igs_est_route.png
+   :alt: igs_est after detailed routing, run 8

@@ -22,6 +22,8 @@ run    level       stage                  WNS (ps)    TNS (ps)      hold      ov
 2      igs_top     3_place                -141.8      -34,213       -2.52     0.0983    not run      4,054.8 um2     33,292
 3      igs_top     3_4 (stopped)          -231.6      (n/a)         (n/a)     (n/a)     not run      (n/a)           (n/a)
 4      igs_top     3_place                -145.5      -46,974       -5.40     0.0997    not run      4,062.1 um2     33,354
+5      igs_top     3_place                -36.9       -4,625        -5.84     not kept  not run      not kept        not kept
+6      igs_top     3_place                -6.5        -79           -5.19     not read  not run      not read        not read 
 =====  ==========  =====================  ==========  ============  ========  ========  ===========  ==============  ===========
 
 =====  ======================================================================
@@ -122,6 +124,39 @@ The supply vias onto the partitions were counted after the grid (FLW-0773:
 163 and 156 M6 to M7 vias on the slices, 198 on the estimator), and no M5 or
 M6 strap of the top lies over a partition. With the core one row pair inside
 the die, the PDN-0195 warnings of runs 1 to 3 are gone.
+
+Runs 5 and 6
+------------
+
+Run 5 kept the module hierarchy in synthesis (``SYNTH_HIERARCHICAL = 1``,
+``SYNTH_MINIMUM_KEEP_SIZE = 0``). Flattened, Yosys had merged each
+generator's angle register into its sine table as a registered ROM, which put
+the phase recursion and the table lookup into one cycle; the flat netlist has
+88 ``sin_rising`` flip-flops, the hierarchical one none. The floorplan's
+sizing pass then reached +0.08 ps without wires (against -185 ps), and
+placement ended at::
+
+    wns max -36.87
+    tns max -4624.56
+    worst slack min -5.84
+    -36.9 ps  u_input/sos$_DFF_P_/QN -> g_gen[1].u_gen/step_const[17]$_DFF_P_/D
+
+Its database was deleted by the rebuild that new partition views started, so
+only these log lines remain. Run 6 is the same netlist on the partitions of
+partition run 8, from ``make -f flow/top.mk place-top``::
+
+    wns max -6.49
+    tns max -79.06
+    worst slack min -5.19
+    -6.5 ps  u_input/sos$_DFF_P_/QN -> g_gen[1].u_gen/start_const[23]$_DFF_P_/D
+
+The worst paths still start at the one ``sos`` register that all eight
+generators share. A copy registered inside each generator was tried in the
+RTL and changed the bench's reports in Verilator (short_symbols, workload and
+drops failed), while the same copy of ``sos`` alone with the shared ``valid``
+passed. The cause was not found before the change was withdrawn, so it stands
+as an open weakness: a possible simulation race between the generators'
+gated state registers and a register on the ungated clock.
 
 Not run or not checked
 ----------------------

@@ -405,10 +405,43 @@ for {set index 0} {$index < $track_count} {incr index} {
         }
     }
 }
+# Routed wires and vias of the partition on M6 inside a band
+set wire_clash {}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set on_m6 [expr {[$via getTopLayer] eq $m6 || [$via getBottomLayer] eq $m6}]
+            } else {
+                set on_m6 [expr {[$shape getTechLayer] eq $m6}]
+            }
+            if {!$on_m6} continue
+            foreach band $blocked {
+                if {[$shape yMax] > [lindex $band 0] && [$shape yMin] < [lindex $band 1]} {
+                    lappend wire_clash [$net getName]
+                }
+            }
+        }
+    }
+}
+set wire_clash [lsort -unique $wire_clash]
+
 set share [expr {$all_tracks ? 100.0 * $band_tracks / $all_tracks : 0.0}]
-report m6_bands [expr {$share >= 100.0 / 3 && $strap_clash == 0}] \
-    [format "%d of %d M6 tracks (%.1f%%) reserved across the partition, %d straps in a band, at least 33.3%% needed" \
-        $band_tracks $all_tracks $share $strap_clash]
+report m6_bands [expr {$share >= 100.0 / 3 && $strap_clash == 0 && [llength $wire_clash] == 0}] \
+    [format "%d of %d M6 tracks (%.1f%%) reserved across the partition, %d straps and %d routed nets in a band %s, at least 33.3%% needed" \
+        $band_tracks $all_tracks $share $strap_clash [llength $wire_clash] [lrange $wire_clash 0 2]]
 
 if {$failures} {
     puts "check_floorplan $level: $failures checks failed"

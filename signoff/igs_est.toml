@@ -46,3 +46,8 @@ top = "est_tb"
 files = ["tests/extra/est_tb.sv"]
 inc = ["rtl"]
 plusargs = ["+test=windows +seed=1", "+test=short +seed=2", "+test=full +seed=3", "+test=windows +seed=4"]
+
+[[allow]]
+what = "unread_input"
+names = ["win_bins[9]"]
+reason = "B = 512 arrives with zero low bits and the readout takes B - 1 modulo 512, so the estimator never reads the tenth bit"

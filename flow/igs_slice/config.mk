@@ -59,6 +59,8 @@ export IGS_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
+# Delay buffers taken off the register tree's head after the tree is built
+export IGS_REGISTER_TREE_TRIM = 1
 # Hold is repaired at both corners to 15 ps, since flat timing at the top
 # reads hold inside a partition a few ps worse than the partition run does.
 export HOLD_SLACK_MARGIN = 15

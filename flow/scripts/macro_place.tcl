@@ -13,8 +13,19 @@ set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
 set site_width 0.054
-set row_height 0.27
-set channel 10.0
+
+# SRAM pins are 0.048 um apart on M4, 0.060 um above the macro's origin, and
+# the M4 tracks lie at 0.012 um plus multiples of 0.048. An SRAM therefore
+# stands at a multiple of 0.048 um in y, so that every pin is on a track.
+# Off the tracks, the detailed router left open nets (DRT-0206) or hundreds
+# of M4 shorts and spacing errors at the pin edge.
+set m4_pitch 0.048
+set sram_bottom [expr {$m4_pitch * ceil($core_bottom / $m4_pitch - 1e-6)}]
+# With a 10 um channel, the R0 bank of the slice's lane 0 had its pin edge
+# 0.09 um inside the edge of a detailed-routing tile (every 3.99 um), and
+# the router found no path to six of its pins (DRT-0255). 11 um keeps every
+# pin edge of both partitions clear of the tile edges.
+set channel 11.0
 
 # Pairs by owner
 set pairs [dict create]
@@ -59,9 +70,9 @@ if {$::env(DESIGN_NAME) eq "igs_slice"} {
     }
     set sample [lindex [dict get $pairs [lindex $owners 0]] 0]
     set pair_width [expr {2.0 * [[$sample getMaster] getWidth] / $dbu + $::igs_channel}]
-    igs_place_pair [dict get $pairs [lindex $owners 0]] $core_left $core_bottom
+    igs_place_pair [dict get $pairs [lindex $owners 0]] $core_left $sram_bottom
     set east_x [igs_snap [expr {$core_right - $pair_width}] $core_left $site_width]
-    igs_place_pair [dict get $pairs [lindex $owners 1]] $east_x $core_bottom
+    igs_place_pair [dict get $pairs [lindex $owners 1]] $east_x $sram_bottom
 } else {
     # Estimator: result banks in the north-east corner, power banks in the
     # south-east corner, away from the interface on the west edge
@@ -72,9 +83,9 @@ if {$::env(DESIGN_NAME) eq "igs_slice"} {
         set height [expr {double([$master getHeight]) / $dbu}]
         set x [igs_snap [expr {$core_right - $pair_width}] $core_left $site_width]
         if {[$master getName] eq "fakeram_256x128"} {
-            set y [igs_snap [expr {$core_top - $height}] $core_bottom $row_height]
+            set y [igs_snap [expr {$core_top - $height}] 0.0 $m4_pitch]
         } else {
-            set y $core_bottom
+            set y $sram_bottom
         }
         igs_place_pair $banks $x $y
     }

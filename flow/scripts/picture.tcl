@@ -1,4 +1,4 @@
-# Layout picture of a placed partition, for the run records
+# Layout picture of a partition database, for the run records
 
 read_db $::env(PICTURE_ODB)
 set die [[ord::get_db_block] getDieArea]

@@ -1,0 +1,214 @@
+# After the clock tree: SRAM clock pins, port budgets, timing repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Register tree delay
+# The tree builder puts a chain of delay buffers ahead of the register tree
+# to match its estimate of the clock gates' insertion. IGS_REGISTER_TREE_TRIM
+# takes that many buffers off the end of the chain. In the slice, the
+# ungated stream pin registers launch the longest paths into gated
+# multiplier stages, and every path into the ungated registers has over
+# 200 ps to spare, so the register tree is better one buffer (about 27 ps)
+# early than on the mean.
+set trim [expr {[info exists ::env(IGS_REGISTER_TREE_TRIM)] ? $::env(IGS_REGISTER_TREE_TRIM) : 0}]
+for {set count 0} {$count < $trim} {incr count} {
+    set register_net [$block findNet "[lindex $::igs_sram_clocks 0 1]_regs"]
+    set register_root [[$register_net getFirstOutput] getInst]
+    set input [$register_root findITerm A]
+    set delay_net [$input getNet]
+    set delay_buffer [[$delay_net getFirstOutput] getInst]
+    set name [$delay_buffer getName]
+    if {![string match delaybuf_* $name]} {
+        utl::error FLW 757 "Clock tree: [$register_root getName] has no delay buffer ahead of it to take out"
+    }
+    $input disconnect
+    $input connect [[$delay_buffer findITerm A] getNet]
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $delay_net
+    utl::info FLW 758 "Clock tree: $name taken out ahead of [$register_root getName]"
+}
+
+# Port budgets against the built tree
+# The SDC's input and output delays count from the mean clock arrival at the
+# registers, which exists only once the tree is built.
+set ::clock_tree_built 1
+source $::env(IGS_SDC_FILE)
+estimate_parasitics -placement
+
+# Arrival of the clock at a pin, slow corner, in ps
+proc igs_arrival {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times clk]} {
+        return ""
+    }
+    set corners [dict get $times clk]
+    set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
+    return [expr {[dict get $corners $corner] * 1e12}]
+}
+
+# Nets of the tree below a net, with the distance from a point to each. The
+# walk follows the tree's buffers only and stops at clock gates, so an SRAM
+# fed from one of these nets sees the clock ungated, as in the RTL.
+proc igs_tree_nets {root x y} {
+    set found {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] placed pin_x pin_y
+            if {$placed} {
+                set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && ![string match sram_clock_* [$inst getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$nearest ne "" && $driver ne "NULL"} {
+            lappend found [list $nearest $net [$driver getInst]]
+        }
+    }
+    return $found
+}
+
+# Arrivals at the flip-flops, clock gates left out
+proc igs_flop_arrivals {} {
+    set times {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[string match ICG* [[[$pin instance] cell] name]]} continue
+        set time [igs_arrival $pin]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    return $times
+}
+set flop_times [igs_flop_arrivals]
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+
+# SRAM clock pins on the register tree
+# The register tree has few leaves near the SRAMs, and a buffer hung on a
+# distant leaf left them 20 to 70 ps late. Each SRAM is therefore fed by a
+# short chain of buffers beside its pin, from the nearest tree net that
+# arrives early enough. Buffers are added to the chain while that brings the
+# SRAM's arrival closer to the flip-flops' mean.
+set db [ord::get_db]
+set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach entry $::igs_sram_clocks {
+    lassign $entry sram_name root_name
+    set sram [$block findInst $sram_name]
+    set clock_pin [$sram findITerm clk]
+    set sram_pin [sta::find_pin "$sram_name/clk"]
+    lassign [$clock_pin getAvgXY] placed pin_x pin_y
+
+    # Just outside the SRAM halo, level with the pin
+    set box [$sram getBBox]
+    set gap [expr {round(2.0 * $dbu)}]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+        set chain_x [expr {[$box xMin] - $gap - [$chain_master getWidth]}]
+    } else {
+        set chain_x [expr {[$box xMax] + $gap}]
+    }
+
+    # Nearest tree net at least 40 ps ahead of the mean
+    set source ""
+    foreach candidate [lsort -integer -index 0 [igs_tree_nets [$block findNet $root_name] $pin_x $pin_y]] {
+        lassign $candidate distance net driver
+        set output [sta::find_pin "[$driver getName]/Y"]
+        if {$output eq "" || $output eq "NULL"} continue
+        set time [igs_arrival $output]
+        if {$time ne "" && $time < $flop_mean - 40.0} {
+            set source $net
+            break
+        }
+    }
+    if {$source eq ""} {
+        utl::error FLW 753 "Clock tree: no tree net early enough for $sram_name"
+    }
+
+    # Chain from the source net to the SRAM, grown at its head
+    set sram_net [odb::dbNet_create $block "sram_clock_${index}_0"]
+    $sram_net setSigType CLOCK
+    $clock_pin connect $sram_net
+    set chain {}
+    set head_net $sram_net
+    set best ""
+    while {[llength $chain] < 10} {
+        set stage [llength $chain]
+        set buffer [odb::dbInst_create $block $chain_master "sram_clock_buffer_${index}_$stage"]
+        [$buffer findITerm Y] connect $head_net
+        [$buffer findITerm A] connect $source
+        $buffer setLocation $chain_x $pin_y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set time [igs_arrival $sram_pin]
+        set off [expr {abs($time - $flop_mean)}]
+        if {$best ne "" && $off >= $best} {
+            # The last buffer made it worse: take it out again
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm Y] disconnect
+            odb::dbInst_destroy $buffer
+            [[lindex $chain end] findITerm A] disconnect
+            [[lindex $chain end] findITerm A] connect $source
+            odb::dbNet_destroy $head_net
+            estimate_parasitics -placement
+            break
+        }
+        set best $off
+        lappend chain $buffer
+        if {$time >= $flop_mean} break
+        set head_net [odb::dbNet_create $block "sram_clock_${index}_[expr {$stage + 1}]"]
+        $head_net setSigType CLOCK
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $head_net
+    }
+    utl::info FLW 754 [format "Clock tree: %s fed from %s through %d buffers, %.1f ps against a mean of %.1f ps" \
+        $sram_name [$source getName] [llength $chain] [igs_arrival $sram_pin] $flop_mean]
+    incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Insertion and spread at the slow corner
+proc igs_clock_summary {label} {
+    set times [igs_flop_arrivals]
+    set sram_times {}
+    foreach entry $::igs_sram_clocks {
+        lappend sram_times [igs_arrival [sta::find_pin "[lindex $entry 0]/clk"]]
+    }
+    set all [concat $times $sram_times]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    utl::info FLW 755 [format "Clock tree %s: %d flip-flops and %d SRAMs, mean %.1f ps,\
+ %.1f to %.1f ps, spread %.1f ps, flip-flops %.1f to %.1f ps, SRAMs %s ps" \
+        $label [llength $times] [llength $sram_times] $mean \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [join [lmap time $sram_times {format %.1f $time}] /]]
+}
+igs_clock_summary built
+
+# Setup and hold repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+igs_clock_summary repaired
+report_tns
+report_wns
+report_worst_slack -min
