@@ -65,15 +65,20 @@ values, and the top's clock script then takes the measured budgets.
 figure (SS)                           slice      estimator  top branch
 ====================================  =========  =========  ==========
 target arrival T                      470 ps     470 ps     470 ps
-mean internal insertion I(p)          250 ps     230 ps     n/a
-pin budget B(p) = T - I(p)            220 ps     240 ps     n/a
-pin arrival window (+/- 25 ps)        195..245   215..265   n/a
+mean internal insertion I(p)          238.0 ps   258.4 ps   n/a
+pin budget B(p) = T - I(p)            232 ps     212 ps     n/a
+pin arrival window (+/- 25 ps)        207..257   187..237   n/a
 sink spread (max - min), held to      50 ps      50 ps      50 ps
 sink arrival window                   420..520   420..520   420..520
 ====================================  =========  =========  ==========
 
-Every figure in the table is planned. The limits are 595 ps insertion, 80 ps
-skew inside a partition and 100 ps across the design.
+The internal insertions are measured on the routed partitions of partition
+run 8 (SS, from each partition's ``clk`` pin to every flip-flop and SRAM clock
+pin, 36.4 ps of spread in the slice and 38.0 ps in the estimator), and the pin
+budgets follow from them. The planned figures were 250 and 230 ps. T and the
+top branch are still planned, since the top's tree is not built. The limits
+are 595 ps insertion, 80 ps skew inside a partition and 100 ps across the
+design.
 
 The trunk runs about 275 um from the west ``clk`` pin to the estimator's pin at
 the east end of the spine, so the estimator's budget is the hardest to meet.
