@@ -1,14 +1,15 @@
 # Interference group sounding engine
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 7
+TOP_VIEWS = build/top-views
 SHELL := /bin/bash
 
 RTL = $(wildcard rtl/*.v rtl/*.vh)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,outline.tcl pins.tcl floorplan_post.tcl \
 	scan_swap.tcl macro_place.tcl pdn.tcl m6_bands.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_report.tcl)
-CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl)
+CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl leaf_centering.tcl)
 VIEW_SCRIPTS = $(addprefix flow/scripts/,views.tcl abstract.tcl)
 CHECK_SCRIPTS = $(addprefix scripts/,check_floorplan.tcl check_hold_buffers.tcl check_slvt.tcl \
 	check_clock_tree.tcl)
@@ -67,22 +68,22 @@ build/flow/$(1)/results/asap7/$(1)/base/6_final.gds: build/flow/$(1)/results/asa
 	$$($(1)_FLOW) do-finish
 	$$($(1)_FLOW) do-gds
 
-# Views for the top: LEF abstract, Liberty at SS and at FF, each corner in a
-# session of its own, and the GDS
-build/flow/$(1)/views/$(1).done: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds \
+# Views for the top: Liberty at SS, TT and FF, each corner in a session of
+# its own, the LEF abstract and the GDS
+$(TOP_VIEWS)/$(1).done: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds \
 		$(VIEW_SCRIPTS) constraints/$(1).sdc
-	@mkdir -p build/flow/$(1)/views
-	for corner in slow fast; do \
-		env VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_FOLDER=build/flow/$(1)/views \
+	@mkdir -p $(TOP_VIEWS)
+	for corner in slow typical fast; do \
+		env VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_FOLDER=$(TOP_VIEWS) \
 			VIEW_ODB=$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef \
 			VIEW_SDC=constraints/$(1).sdc FLOW_HOME=$(FLOW_HOME) \
-			openroad -exit -no_splash -threads $(NUM_CORES) -log build/flow/$(1)/views/$(1)_$$$$corner.log \
+			openroad -exit -no_splash -threads $(NUM_CORES) -log $(TOP_VIEWS)/$(1)_$$$$corner.log \
 			flow/scripts/views.tcl > /dev/null || exit 1; \
 	done
-	env VIEW_LEVEL=$(1) VIEW_FOLDER=build/flow/$(1)/views VIEW_ODB=$$($(1)_RESULTS)/6_final.odb \
-		openroad -exit -no_splash -log build/flow/$(1)/views/$(1)_abstract.log \
+	env VIEW_LEVEL=$(1) VIEW_FOLDER=$(TOP_VIEWS) VIEW_ODB=$$($(1)_RESULTS)/6_final.odb \
+		openroad -exit -no_splash -log $(TOP_VIEWS)/$(1)_abstract.log \
 		flow/scripts/abstract.tcl > /dev/null
-	cp $$($(1)_RESULTS)/6_final.gds build/flow/$(1)/views/$(1).gds
+	cp $$($(1)_RESULTS)/6_final.gds $(TOP_VIEWS)/$(1).gds
 	touch $$@
 
 # Project checks on the final layout, one line each
@@ -123,26 +124,44 @@ place-est: $(igs_est_RESULTS)/3_place.odb
 cts-slice: $(igs_slice_RESULTS)/4_cts.odb
 route-slice: $(igs_slice_RESULTS)/5_route.odb
 finish-slice: $(igs_slice_RESULTS)/6_final.gds
-views-slice: build/flow/igs_slice/views/igs_slice.done
+views-slice: $(TOP_VIEWS)/igs_slice.done
 cts-est: $(igs_est_RESULTS)/4_cts.odb
 route-est: $(igs_est_RESULTS)/5_route.odb
 finish-est: $(igs_est_RESULTS)/6_final.gds
-views-est: build/flow/igs_est/views/igs_est.done
+views-est: $(TOP_VIEWS)/igs_est.done
 
 check-floorplan: build/check/igs_slice.log build/check/igs_est.log
 check-slice: build/check/igs_slice_final.log
 check-est: build/check/igs_est_final.log
 check-partitions: check-slice check-est
 
-# Sign-off of each partition, into its own folder
+# Sign-off of each partition, in the folder where the top's levels check
+# looks for it
 signoff-slice: $(igs_slice_RESULTS)/6_final.gds
-	signoff run signoff/igs_slice.toml --out build/signoff-part/igs_slice
+	signoff run signoff/igs_slice.toml -j $(NUM_CORES)
 
 signoff-est: $(igs_est_RESULTS)/6_final.gds
-	signoff run signoff/igs_est.toml --out build/signoff-part/igs_est
+	signoff run signoff/igs_est.toml -j $(NUM_CORES)
 
 pictures: build/flow/igs_slice/place.png build/flow/igs_est/place.png \
 	build/flow/igs_slice/route.png build/flow/igs_est/route.png
 
 # Top level
 include flow/top.mk
+
+# Full sign-off from a clean checkout: every level to GDS, the command at
+# every level, and the project's own checks. Every part runs, and the target
+# fails at the end if any part failed.
+SIGNOFF_PARTS = signoff-slice signoff-est signoff-top check-partitions check-top flat-timing \
+	scan-shift fourstate
+.PHONY: signoff fourstate
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+signoff:
+	status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+		$(MAKE) --no-print-directory $$part || { status=1; echo "make signoff: $$part failed"; }; \
+	done; \
+	exit $$status

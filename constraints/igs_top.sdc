@@ -83,6 +83,16 @@ set_output_delay {*}$core_edge -min 0 $core_scan_outputs
 if {$mode eq "flow"} {
     set_input_delay {*}$core_edge -max 450 [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+    # scan_en switches only around shift bursts on the 10 ns shift clock, as
+    # in the partitions, so the flow checks its setup over ten cycles and keeps
+    # hold on the same edge. Sign-off times it in the shift mode instead.
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+    # scan_en is timed against clk here, so its paths into the APB bridge
+    # count as clk to pclk crossings, whose 1 ns bound outranks the multicycle.
+    # In shift mode both clocks run at 10 ns and sign-off times these paths
+    # there. Hold is kept.
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # APB interface

@@ -53,37 +53,56 @@ to, say, 240 to 285 ps with a mean of 262 ps. Its pin budget is then
 470 - 262 = 208 ps, and the top must deliver the clock to each slice pin at
 183 to 233 ps.
 
-Planned figures
----------------
+Budgets
+-------
 
-No partition has been routed yet. The internal insertions below are estimates
-for a tree of five or six buffer levels and a clock gate at SS, and the pin
-budgets follow from them. The routed partition runs replace them with measured
-values, and the top's clock script then takes the measured budgets.
+The internal insertion I(p) is measured on each routed partition by the
+script that writes its timing views, at SS with the partition's extracted
+parasitics, from its ``clk`` pin to every flip-flop and SRAM clock pin. The
+pin is driven by a BUFx4_ASAP7_75t_L, the cell that drives it in the top. The
+top's tree script reads I(p) from the views folder, so the budgets below
+follow the partitions whenever they are rebuilt.
 
 ====================================  =========  =========  ==========
 figure (SS)                           slice      estimator  top branch
 ====================================  =========  =========  ==========
 target arrival T                      470 ps     470 ps     470 ps
-mean internal insertion I(p)          238.0 ps   258.4 ps   n/a
-pin budget B(p) = T - I(p)            232 ps     212 ps     n/a
-pin arrival window (+/- 25 ps)        207..257   187..237   n/a
-sink spread (max - min), held to      50 ps      50 ps      50 ps
-sink arrival window                   420..520   420..520   420..520
+mean internal insertion I(p)          231.2 ps   254.7 ps   n/a
+pin budget B(p) = T - I(p)            238.8 ps   215.3 ps   n/a
+pin arrival window (+/- 25 ps)        214..264   190..240   n/a
+internal sink spread                  43.4 ps    37.3 ps    held to 40
 ====================================  =========  =========  ==========
 
-The internal insertions are measured on the routed partitions of partition
-run 8 (SS, from each partition's ``clk`` pin to every flip-flop and SRAM clock
-pin, 36.4 ps of spread in the slice and 38.0 ps in the estimator), and the pin
-budgets follow from them. The planned figures were 250 and 230 ps. T and the
-top branch are still planned, since the top's tree is not built. The limits
-are 595 ps insertion, 80 ps skew inside a partition and 100 ps across the
-design.
+The partition figures are from partition run 12 (slice) and run 9
+(estimator). The first plan had 250 and 230 ps for I(p). The limits are
+595 ps insertion, 80 ps skew inside a partition and 100 ps across the design.
 
-The trunk runs about 275 um from the west ``clk`` pin to the estimator's pin at
-the east end of the spine, so the estimator's budget is the hardest to meet.
-The slices nearer the west edge get their later budget from delay added on
-their taps.
+Top clock tree
+--------------
+
+The tree builder makes the tree of the top's own registers, with the
+partitions' clock pins taken off the net beforehand. The rest is the
+project's own script, run after the builder:
+
+* A trunk of BUFx12f buffers at most 60 um apart runs along the middle of the
+  spine, from the west ``clk`` pin to just short of the estimator's clock pin.
+* Each partition clock pin is fed from the nearest trunk stage through a
+  chain of BUFx4 buffers placed in the spine next to the pin. The chain grows
+  one buffer at a time until the pin's arrival reaches B(p), and keeps
+  whichever length lands nearer.
+* The roots of the register tree move onto a chain of their own from the
+  nearest trunk stage, which grows until the mean arrival at the top's
+  flip-flops reaches T. This is the delayed branch.
+* The builder balances gated branches against free ones coarsely, and along
+  the 300 um spine its leaves spread over about 90 ps. Each leaf net whose
+  earliest flip-flop is more than 40 ps ahead of the latest one gets a buffer
+  at its head, in rounds, unless that would make it the latest. The chain is
+  then built again, because the balance raises the mean.
+
+A trunk stage adds about 32 ps, so the estimator's pin, about 290 um from the
+``clk`` pin, sees about 190 ps from the trunk and one or two chain buffers,
+and the slices, nearer the west edge, take their later budgets from longer
+chains.
 
 Partition constraints
 ---------------------
@@ -127,6 +146,7 @@ Checks
 The routed top's clock report gives, for every partition, the arrival at its
 clock pin against B(p), the mean and spread of its sinks, and the skew across
 the design, at SS and FF, together with the hold slack at each boundary. These
-figures come from the project's own flat timing over both levels with extracted
-parasitics, because the sign-off command counts only the top's own registers at
-the top level. None of these runs exists yet.
+figures come from the project's own flat timing over both levels
+(``make flat-timing``), on the netlists and parasitics that each level's
+sign-off run extracted, because the sign-off command counts only the top's
+own registers at the top level.

@@ -21,66 +21,82 @@ rows of slices carries all top logic, and the estimator closes the east side.
     west: stream, MAC, clk, rst_n                  east: report
     south: scan
 
-Every size on this page is an estimate. The outline is fixed at RTL freeze from
-the partitions' measured cell areas, and the figures below are then replaced.
+The outline was fixed at RTL freeze from the partitions' measured areas, as
+derived below. The first estimate was a die of 350 x 175 um.
 
-Partition areas
----------------
+Partition outlines
+------------------
 
-A partition's area is its cell area plus its macro area, divided by the
-utilization (cells and macros over the core area), which is 54% for the slice
-and 52% for the estimator. Until synthesis gives real figures we assume a mean
-cell area of 0.14 um^2, which is typical for ASAP7 datapath logic with a large
-share of flip-flops.
+A partition's core is its routed cell area plus its macro area, divided by the
+utilization (cells, taps and macros over the core area), which is 54% for the
+slice and 52% for the estimator. The cell area is taken from the routed
+layout, because the clock tree and hold repair add about 9% to the placed
+cells. The figures come from partition run 8, the last run before the
+outline was fixed.
 
 ==========================  =====================  =====================
 figure                      slice                  estimator
 ==========================  =====================  =====================
 macros                      4 x fakeram_256x64     2 x fakeram_256x64,
                                                    2 x fakeram_256x128
-macro size                  16.72 x 42.0 um        16.72 x 42.0 um,
-                                                   16.72 x 84.0 um
-macro area                  2,809 um^2             4,213 um^2
-cells (estimate)            20,000                 18,000
-cell area at 0.14 um^2      2,800 um^2             2,520 um^2
+macro area                  2,809.0 um^2           4,213.4 um^2
+routed cell area (run 8)    2,804.8 um^2           2,555.0 um^2
 utilization                 54%                    52%
-core area                   10,387 um^2            12,949 um^2
-outline                     130 x 80 um            75 x 170 um
+core area needed            10,396 um^2            13,016 um^2
+core                        136.080 x 76.140 um    72.144 x 180.360 um
+core area                   10,361 um^2            13,012 um^2
+die (1.08 um margin)        138.240 x 78.300 um    74.304 x 182.520 um
 ==========================  =====================  =====================
 
-At 75 x 170 um (12,750 um^2) the estimator would sit at 52.8% with these
-estimates. The measured area at freeze sets its width.
+The slice's core keeps the width-to-height ratio of 1.78 that its floorplan
+was designed with. Its width is a whole number of 0.432 um steps (eight
+sites) and its height a whole number of row pairs, so that a copy mirrored
+about x keeps VSS on its outer rails. The estimator's height is the largest
+that the die's height allows, and its width follows from its area.
+
+On the routed layouts of the frozen outline the utilization is 54.27% for the
+slice (partition run 12) and 52.14% for the estimator (partition run 9). The
+project's floorplan check holds the core to these sizes at every stage, and
+the routed utilization to within one point of the target.
 
 Die
 ---
 
-The width is two slices, two channels and the estimator, and the height is two
-slices and the spine, 130 + 130 + 75 = 335 um plus the channels and
-80 + 14 + 80 = 174 um. With narrow bands along the die edges for the port
-buffers and the supply straps, the die was first estimated as a 2:1 rectangle
-of 350 x 175 um (61,250 um^2).
+The height is two slices, the spine and an edge band of 2.16 um along the
+north and south edges, rounded up to a row pair. The width is twice the
+height. The estimator stands against the east edge band, and the two plain
+channels share what width is left.
 
-The partitions take 4 x 10,400 + 12,750 = 54,350 um^2 of that, which leaves
-6,900 um^2 for the spine, the channels and the edge bands. The top's own logic
-(12,000 cells, about 1,680 um^2) fills 44% of a spine of 14 x 275 um, and the
-rest of the spine carries the repeaters of the stream and reference buses.
+==========================  ========================================
+figure                      value
+==========================  ========================================
+spine                       25.92 um (48 rows)
+height                      2.16 + 78.30 + 25.92 + 78.30 + 2.16
+                            = 186.84 um
+width                       2 x 186.84 = 373.68 um
+die area                    69,818 um^2
+estimator                   x = 297.216 um, full height
+plain channels              9.288 um (limit 12 um)
+west band                   2.16 um
+==========================  ========================================
 
-=========  ==========  ===========  ===========
-instance   place       orientation  size, um
-=========  ==========  ===========  ===========
-u_slice_0  upper west  MX           130 x 80
-u_slice_1  upper east  MX           130 x 80
-u_slice_2  lower west  R0           130 x 80
-u_slice_3  lower east  R0           130 x 80
-u_est      east        R0           75 x 170
-=========  ==========  ===========  ===========
+The spine holds all of the top's own logic. The top's cells came out at
+28,851 against the 12,000 estimate, almost all in the eight reference
+generators, so the spine was made 25.92 um tall, against the 14 um of the
+first plan.
 
-The floorplan script finds the partitions by query and computes the outline
-from their measured sizes. The height is two slices, the spine (14.04 um, a
-whole number of rows) and an edge band of 2.16 um on either side. The width is
-twice the height, and the two plain channels take the width that is left. With
-130 x 80 um slices this gives a die of about 357 x 178 um and channels of about
-8.7 um, within the 12 um limit. The outline is fixed at RTL freeze.
+=========  ==========  ===========  =====================
+instance   place       orientation  lower left, um
+=========  ==========  ===========  =====================
+u_slice_0  upper west  MX           2.160, 106.380
+u_slice_1  upper east  MX           149.712, 106.380
+u_slice_2  lower west  R0           2.160, 2.160
+u_slice_3  lower east  R0           149.712, 2.160
+u_est      east        R0           297.216, 2.160
+=========  ==========  ===========  =====================
+
+The floorplan script finds the partitions by query and computes the die from
+their sizes, so the figures above follow from the partition outlines alone.
 
 Slices
 ------
@@ -96,7 +112,7 @@ The four SRAMs stand along the far long edge, away from the spine, in two
 pairs, one pair per lane. A fakeram has all its pins on one 42 um edge (on M4).
 In each pair one macro is flipped about y (MY), so both pin edges face the
 lane's accumulate logic, which sits between them (about 12 um). The two pairs
-take about 91 um of the 130 um edge, and the band of about 38 um next to the
+take about 91 um of the 136 um edge, and the band of about 38 um next to the
 interface edge holds the input registers, the multipliers and the pre-sums. In
 the mirrored upper row the macros come out as MX and R180 in the die, and
 their pins still face the same logic.
@@ -105,7 +121,7 @@ Estimator
 ---------
 
 The estimator's west edge faces the spine and the channel beside slices 1 and
-3. Its interface has over 360 pins, more than the 14 um spine can reach, so it
+3. Its interface has over 360 pins, more than the planned 14 um spine could reach, so it
 is spread over about 60 um of that edge, centered on the spine. The ``in_``
 and ``rd_`` request pins and the ``win_`` and ``st_`` pins sit at the spine.
 Read data from slices 0 and 1 (``rd_data[127:0]``) comes in above the spine and
@@ -153,15 +169,15 @@ with its spacing covers five to seven tracks, so a pattern of one free track
 in three cannot coexist with straps. The reservation is therefore made as
 repeating bands of free tracks between the partition's own M6 straps.
 
-The planned period is 6.4 um (100 tracks). It holds one VDD and VSS strap pair
-(13 tracks), one band of 36 free tracks (2.304 um) and 51 tracks for the
-partition's own routing. A slice of 80 um has 1,250 tracks and 12 whole bands,
-that is 432 free tracks (34.6%). The estimator at 170 um has 2,656 tracks and
-26 bands, 936 free tracks (35.2%). Inside the partition the bands are routing
-blockages, and the abstracts show the bands free and the rest of M6 blocked.
-The top routes over the partitions on the bands alone and on M7, and the read
-data from slices 0 and 2 crosses slices 1 and 3 in those bands (64 bits need
-two of them).
+The period is 6.4 um (100 tracks). It holds one VDD and VSS strap pair
+(13 tracks), one band of free tracks and the partition's own routing. Inside
+the partition the bands are routing blockages, and the abstracts show the
+bands free and the rest of M6 blocked. On the frozen outlines the routed
+slice leaves 472 of its 1,223 M6 tracks (38.6%, partition run 12) and the
+estimator 1,084 of 2,852 (38.0%, partition run 9) to the top. The top routes
+over the partitions on the bands alone and on M7, and the read data from
+slices 0 and 2 crosses slices 1 and 3 in those bands (64 bits need two of
+them).
 
 Power grid
 ----------

@@ -463,19 +463,19 @@ numbering is given in the "Interface" document.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, first estimated at 350 x 175 um and fixed at RTL
+The die is a 2:1 rectangle of 373.68 x 186.84 um (69,818 um^2), fixed at RTL
 freeze from the partitions' measured areas at 54% utilization for the slice
 and 52% for the estimator (cells and macros over the core area). Data flows
 from west to east.
 
-The slices, about 130 x 80 um each, stand in two rows of two. Each has its
+The slices (138.24 x 78.30 um) stand in two rows of two. Each has its
 interface pins on one long edge, and the upper row is mirrored about x, so all
-four face a spine about 14 um tall between the rows with the same pin order.
+four face a spine 25.92 um tall between the rows with the same pin order.
 The spine holds all top logic. The input registers sit at its west end, each
 slice's generators and repeater registers sit against that slice's pins, and
-the estimator's interface is at its east end. The estimator, about 75 x 170 um,
-takes the east side at full height with its report pins on its east edge.
-Plain channels between partitions are at most 12 um wide.
+the estimator's interface is at its east end. The estimator (74.30 x
+182.52 um) takes the east side at full height with its report pins on its east
+edge. The plain channels between partitions are 9.29 um wide (at most 12 um).
 
 The stream, MAC strobes, ``clk`` and ``rst_n`` are on the west edge, the report
 on the east, APB on the north and scan on the south. Partitions route M1 to M6

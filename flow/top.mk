@@ -1,48 +1,25 @@
-# Top level: partition views, synthesis, floorplan and placement
+# Top level: synthesis to GDS on the partition views
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK = build/flow/igs_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/igs_top/base
 TOP_VIEWS = build/top-views
-VIEW_SOURCE ?= 3_place
-VIEW_CORNERS = slow typical fast
+TOP_CORES ?= 7
 TOP_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	NUM_CORES=4 DESIGN_CONFIG=flow/igs_top/config.mk WORK_HOME=$(TOP_WORK)
+	NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/igs_top/config.mk WORK_HOME=$(TOP_WORK)
 
 TOP_RTL = $(wildcard rtl/*.v rtl/*.vh)
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/igs_top/,geometry.tcl outline.tcl pins.tcl partitions.tcl \
 	blockages.tcl pdn.tcl pdn_post.tcl) flow/scripts/scan_swap.tcl
 TOP_PLACE_SCRIPTS = $(addprefix flow/igs_top/,scan_stitch.tcl place_repair.tcl place_report.tcl)
+TOP_CTS_SCRIPTS = $(addprefix flow/igs_top/,cts_pre.tcl cts_post.tcl) flow/scripts/leaf_centering.tcl
 TOP_VIEW_FILES = $(TOP_VIEWS)/igs_slice.done $(TOP_VIEWS)/igs_est.done
 
-.PHONY: top-views synth-top floorplan-top place-top picture-top
+.PHONY: top-views synth-top floorplan-top place-top cts-top route-top finish-top picture-top
 
 # Partition views
-# Each corner is written in its own session, and the abstract with the slow one.
-# Included from the Makefile, a view follows its partition's flow. Run on its
-# own, this file takes the partition databases as they stand.
-view_odb = build/flow/$(1)/results/asap7/$(1)/base/$(VIEW_SOURCE).odb
-ifdef igs_slice_RESULTS
-view_input = $(view_odb)
-else
-view_input = $(wildcard $(view_odb))
-endif
-
-define partition_views
-$(TOP_VIEWS)/$(1).done: $(call view_input,$(1)) constraints/$(1).sdc \
-		flow/igs_top/views.tcl flow/igs_top/abstract.tcl
-	@mkdir -p $(TOP_VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-	    env VIEW_PARTITION=$(1) VIEW_CORNER=$$$$corner VIEW_FOLDER=$(TOP_VIEWS) VIEW_ODB=$(call view_odb,$(1)) \
-	        VIEW_SDC=constraints/$(1).sdc FLOW_HOME=$(FLOW_HOME) \
-	        openroad -exit -no_splash -threads 4 -log $(TOP_VIEWS)/$(1)_$$$$corner.log \
-	        flow/igs_top/views.tcl > /dev/null || exit 1; \
-	done
-	touch $$@
-endef
-
-$(eval $(call partition_views,igs_slice))
-$(eval $(call partition_views,igs_est))
+# The Makefile writes them from each routed partition. Run on its own, this
+# file takes them as they stand.
 
 top-views: $(TOP_VIEW_FILES)
 
@@ -60,9 +37,27 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS) 
 	$(TOP_FLOW) place
 	$(TOP_FLOW) elapsed
 
+# The stages from the tree on run by the flow's do- targets, as in the
+# partitions.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS)
+	$(TOP_FLOW) clean_cts
+	$(TOP_FLOW) do-cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) clean_route
+	$(TOP_FLOW) do-route
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/igs_top/final_pre.tcl
+	$(TOP_FLOW) clean_finish
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+
 synth-top: $(TOP_RESULTS)/1_synth.odb
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
+cts-top: $(TOP_RESULTS)/4_cts.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+finish-top: $(TOP_RESULTS)/6_final.gds
 
 # Picture of the placed top, drawn by KLayout from the instance outlines
 # The flow's own picture step needs a display here (GUI-0078).
@@ -83,3 +78,54 @@ signoff-lock:
 
 ci:
 	.ci/run
+
+# Sign-off of the top. Its levels check reads each partition's own run under
+# build/signoff, so the partitions are signed off first.
+.PHONY: signoff-top check-top flat-timing scan-shift
+signoff-top: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/igs_top.toml -j $(TOP_CORES)
+
+# Project checks of the routed top, one line each
+build/check/igs_top_final.log: $(TOP_RESULTS)/6_final.gds scripts/check_top.tcl \
+		scripts/check_hold_buffers.tcl scripts/check_slvt.tcl
+	@mkdir -p build/check
+	status=0; \
+	for check in check_top check_hold_buffers check_slvt; do \
+		env CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_LEVEL=igs_top \
+			openroad -exit -no_splash -threads $(TOP_CORES) scripts/$$check.tcl 2>&1 \
+			| grep -E '^(PASS|FAIL|check_top|Error)' || status=1; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done > $@.tmp; \
+	cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@; exit $$status
+
+check-top: build/check/igs_top_final.log
+
+# Flat timing over both levels at SS and FF in both modes, on the netlists
+# and parasitics that the three sign-off runs extracted
+CLOCK_TARGET = $(shell sed -n 's/^export IGS_CLOCK_TARGET = //p' flow/igs_top/config.mk)
+flat-timing:
+	@mkdir -p build/check
+	status=0; pids=; \
+	for run in slow:func fast:func slow:shift fast:shift; do \
+		corner=$${run%%:*}; mode=$${run##*:}; \
+		env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TARGET=$(CLOCK_TARGET) FLAT_VIEWS=$(TOP_VIEWS) \
+			FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit scripts/flat_timing.tcl \
+			> build/check/flat_$${corner}_$${mode}.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -E '^(PASS|FAIL|Clock|  )' build/check/flat_*.log; exit $$status
+
+# Scan shift through all 13 chains of the routed design at once: the top's
+# own three and, by the top's wiring, chain c of slice k as chain 2k+c and the
+# estimator's as 8 and 9
+SLICE_CHAINS = build/flow/igs_slice/results/asap7/igs_slice/base/scan_chains.txt
+EST_CHAINS = build/flow/igs_est/results/asap7/igs_est/base/scan_chains.txt
+scan-shift: $(TOP_RESULTS)/6_final.gds
+	python3 scripts/scan_shift.py --level igs_top --odb $(TOP_RESULTS)/6_final.odb \
+		--chains $(TOP_RESULTS)/scan_chains.txt --out build/scan/igs_top --clock clk --clock pclk \
+		--part build/flow/igs_slice/results/asap7/igs_slice/base/6_final.odb \
+		--part build/flow/igs_est/results/asap7/igs_est/base/6_final.odb \
+		$(foreach slice,0 1 2 3,--map $(shell echo $$((2 * $(slice)))):$(SLICE_CHAINS):0 \
+			--map $(shell echo $$((2 * $(slice) + 1))):$(SLICE_CHAINS):1) \
+		--map 8:$(EST_CHAINS):0 --map 9:$(EST_CHAINS):1

@@ -18,13 +18,7 @@ source constraints/$level.sdc
 read_spef $::env(CHECK_SPEF)
 sta::worst_slack_cmd max
 
-proc arrival {pin} {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times clk]} {
-        return ""
-    }
-    return [expr {[lindex [dict values [dict get $times clk]] 0] * 1e12}]
-}
+source scripts/check_common.tcl
 
 # Sinks: flip-flop clock pins and SRAM clock pins, clock gates left out
 set sinks {}
@@ -41,14 +35,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Insertion is counted from the partition's clk pin
-set port [arrival [sta::find_pin clk]]
+set port [sink_arrival [sta::find_pin clk]]
 if {$port eq ""} {
     set port 0.0
 }
 set times {}
 set untimed 0
 foreach pin $sinks {
-    set time [arrival $pin]
+    set time [sink_arrival $pin]
     if {$time eq ""} {
         incr untimed
         continue

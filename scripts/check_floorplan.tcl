@@ -1,17 +1,7 @@
 # Floorplan and scan check of a placed partition (CHECK_ODB, CHECK_LEVEL)
 
 set level $::env(CHECK_LEVEL)
-set failures 0
-
-proc report {name passed detail} {
-    global failures
-    if {$passed} {
-        puts "PASS $name: $detail"
-    } else {
-        puts "FAIL $name: $detail"
-        incr failures
-    }
-}
+source scripts/check_common.tcl
 
 # Flow settings as written in the level's configuration
 set settings [dict create]
@@ -22,7 +12,7 @@ foreach line [split [read $config] \n] {
     }
 }
 close $config
-foreach name {IGS_UTILIZATION MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+foreach name {IGS_UTILIZATION IGS_CORE_SIZE MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
     if {![dict exists $settings $name]} {
         report settings 0 "flow/$level/config.mk does not set $name"
         exit 1
@@ -65,13 +55,31 @@ foreach inst [$block getInsts] {
 report placed [expr {$unplaced == 0 && [llength $cells] > 0}] \
     "[llength $cells] cells and [llength $macros] SRAMs, $unplaced unplaced"
 
-# Utilization
+# Outline and utilization
+# The core is fixed at RTL freeze. Utilization is judged on the routed
+# layout, since the tree and hold repair add cells after placement, and only
+# reported before routing.
+lassign [dict get $settings IGS_CORE_SIZE] core_width core_height
+set outline_ok [expr {abs([um [$core dx]] - $core_width) < 0.001 && abs([um [$core dy]] - $core_height) < 0.001}]
+report outline $outline_ok [format "core %.3f x %.3f um, %s x %s um fixed" \
+    [um [$core dx]] [um [$core dy]] $core_width $core_height]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [dict get $settings IGS_UTILIZATION]
-report utilization [expr {abs($utilization - $target) <= 2.0}] \
-    [format "%.2f%% (cells %.1f um2, SRAMs %.1f um2, core %.1f um2), target %s%% +-2" \
-        $utilization $cell_area $macro_area $core_area $target]
+set figures [format "%.2f%% (cells %.1f um2, SRAMs %.1f um2, core %.1f um2), target %s%%" \
+    $utilization $cell_area $macro_area $core_area $target]
+if {$routed} {
+    report utilization [expr {abs($utilization - $target) <= 1.0}] "$figures +-1 on the routed layout"
+} else {
+    puts "INFO utilization: $figures, judged on the routed layout only"
+}
 
 # SRAM halos
 # The halo is kept by the rows, which the tap cell step cuts around every
@@ -189,15 +197,6 @@ report sram_interface [expr {[llength $bad_edge] == 0}] \
     "[llength $bad_edge] SRAMs within 20 um of the interface edge $bad_edge"
 
 # Pin sides
-proc pin_side {bterm} {
-    set die [[ord::get_db_block] getDieArea]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    if {[$box yMax] == [$die yMax]} { return north }
-    if {[$box yMin] == [$die yMin]} { return south }
-    if {[$box xMin] == [$die xMin]} { return west }
-    if {[$box xMax] == [$die xMax]} { return east }
-    return inside
-}
 proc pin_center {bterm} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

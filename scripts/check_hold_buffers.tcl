@@ -1,7 +1,7 @@
 # Hold buffer area of a partition (CHECK_ODB, CHECK_LEVEL)
 
 set level $::env(CHECK_LEVEL)
-set limit [dict get {igs_slice 8.0 igs_est 10.0} $level]
+set limit [dict get {igs_slice 8.0 igs_est 10.0 igs_top 10.0} $level]
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

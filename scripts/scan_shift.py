@@ -5,6 +5,11 @@ through every chain at the shift clock and fails on any mismatch at scan_out.
     scan_shift.py --level igs_slice --odb build/.../3_place.odb \
                   --chains build/.../scan_chains.txt --out build/scan/igs_slice
 
+At the top, --part adds a hardened partition's database, and --map gives a
+top chain the length of a chain inside a partition (TOP:CHAINS:LOCAL), so that
+every chain of the design shifts in one simulation. Each --clock is driven
+with the same shift clock.
+
 The netlist is written from the database, the cells are simulated from models
 that Yosys makes of the kit's Liberty (functions only, no delays), and the
 clock gate and SRAMs use the models in tb/models.
@@ -60,6 +65,13 @@ def cell_models(out_dir):
     return models
 
 
+def write_netlist(odb, netlist, out_dir, name):
+    tcl = os.path.join(out_dir, f"write_{name}.tcl")
+    with open(tcl, "w") as handle:
+        handle.write(f"read_db {odb}\nwrite_verilog {netlist}\n")
+    run(["openroad", "-exit", "-no_init", tcl], os.path.join(out_dir, f"{name}.log"))
+
+
 def read_chains(path):
     chains = {}
     with open(path) as handle:
@@ -78,7 +90,8 @@ def read_chains(path):
     return lengths
 
 
-def write_bench(path, level, lengths, clock, seed):
+def write_bench(path, level, lengths, clocks, seed):
+    clock = clocks[0]
     chain_count = max(lengths) + 1
     cycles = max(lengths.values()) + 64
     rng = random.Random(seed)
@@ -87,13 +100,15 @@ def write_bench(path, level, lengths, clock, seed):
         "`timescale 1ns/1ps",
         "module scan_shift_tb;",
         f"    reg {clock} = 1'b1;",
+        *[f"    wire {other} = {clock};" for other in clocks[1:]],
         f"    reg [{chain_count - 1}:0] scan_in = 0;",
         f"    wire [{chain_count - 1}:0] scan_out;",
         "    integer errors = 0;",
         "    integer checks = 0;",
         "    integer edge_count = 0;",
         f"    reg [{cycles - 1}:0] pattern [0:{chain_count - 1}];",
-        f"    {level} dut (.{clock}({clock}), .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out));",
+        f"    {level} dut (" + "".join(f".{name}({name}), " for name in clocks)
+        + ".scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out));",
         "",
         f"    always #5.0 {clock} = ~{clock};",
         "",
@@ -149,31 +164,48 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--clock", default="clk")
+    parser.add_argument("--clock", action="append")
+    parser.add_argument("--part", action="append", default=[])
+    parser.add_argument("--map", action="append", default=[])
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
+    clocks = args.clock or ["clk"]
 
     os.makedirs(args.out, exist_ok=True)
     lengths = read_chains(args.chains)
+    for entry in args.map:
+        top_chain, chain_file, local_chain = entry.split(":")
+        local = read_chains(chain_file)
+        if int(local_chain) not in local:
+            sys.exit(f"SCAN FAIL: {chain_file} has no chain {local_chain}")
+        if int(top_chain) in lengths:
+            sys.exit(f"SCAN FAIL: chain {top_chain} is given twice")
+        lengths[int(top_chain)] = local[int(local_chain)]
+    missing = sorted(set(range(max(lengths) + 1)) - set(lengths))
+    if missing:
+        sys.exit(f"SCAN FAIL: chains {missing} have no length")
 
     netlist = os.path.join(args.out, "netlist.v")
-    tcl = os.path.join(args.out, "write_netlist.tcl")
-    with open(tcl, "w") as handle:
-        handle.write(f"read_db {args.odb}\nwrite_verilog {netlist}\n")
-    run(["openroad", "-exit", "-no_init", tcl], os.path.join(args.out, "netlist.log"))
+    write_netlist(args.odb, netlist, args.out, "netlist")
+    netlists = [netlist]
+    for index, odb in enumerate(args.part):
+        part = os.path.join(args.out, f"part_{index}.v")
+        write_netlist(odb, part, args.out, f"part_{index}")
+        netlists.append(part)
 
     # Scan flip-flops in the netlist must match the chain file
     with open(netlist) as handle:
         scan_flops = len(re.findall(r"^\s*SDFH\w+\s", handle.read(), re.M))
-    if scan_flops != sum(lengths.values()):
+    own_chains = read_chains(args.chains)
+    if scan_flops != sum(own_chains.values()):
         sys.exit(f"SCAN FAIL: {scan_flops} scan flip-flops in the netlist, "
-                 f"{sum(lengths.values())} on the chains")
+                 f"{sum(own_chains.values())} on the chains")
 
     models = cell_models(args.out)
     bench = os.path.join(args.out, "scan_shift_tb.v")
-    write_bench(bench, args.level, lengths, args.clock, args.seed)
+    write_bench(bench, args.level, lengths, clocks, args.seed)
     simulation = os.path.join(args.out, "sim")
-    run(["iverilog", "-g2012", "-o", simulation, "-s", "scan_shift_tb", bench, netlist, models,
+    run(["iverilog", "-g2012", "-o", simulation, "-s", "scan_shift_tb", bench, *netlists, models,
          "tb/models/ICGx1_ASAP7_75t_R.v", "tb/models/fakeram_256x64.v",
          "tb/models/fakeram_256x128.v"], os.path.join(args.out, "build.log"))
     log = os.path.join(args.out, "sim.log")

@@ -38,11 +38,10 @@ export PDN_TCL = flow/scripts/pdn.tcl
 export POST_PDN_TCL = flow/scripts/m6_bands.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-# Cells and SRAMs over the core, and the outline's width over its height
+# Cells and SRAMs over the core at the routed layout, and the core in um,
+# fixed at RTL freeze (floorplan document, partition outlines)
 export IGS_UTILIZATION = 52
-export IGS_ASPECT = 0.397
-# Cell area growth from the scan netlist to the placed database (run 2)
-export IGS_PLACE_GROWTH = 1.03
+export IGS_CORE_SIZE = 72.144 180.360
 # Fraction of each M6 strap gap left to the top
 export IGS_M6_BAND_SHARE = 0.40
 

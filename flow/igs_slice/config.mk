@@ -38,11 +38,10 @@ export PDN_TCL = flow/scripts/pdn.tcl
 export POST_PDN_TCL = flow/scripts/m6_bands.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-# Cells and SRAMs over the core, and the outline's width over its height
+# Cells and SRAMs over the core at the routed layout, and the core in um,
+# fixed at RTL freeze (floorplan document, partition outlines)
 export IGS_UTILIZATION = 54
-export IGS_ASPECT = 1.78
-# Cell area growth from the scan netlist to the placed database (run 2)
-export IGS_PLACE_GROWTH = 1.06
+export IGS_CORE_SIZE = 136.080 76.140
 # Fraction of each M6 strap gap left to the top
 export IGS_M6_BAND_SHARE = 0.40
 
@@ -59,6 +58,12 @@ export IGS_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
+# Leaf clusters of at most 30 um, and leaf buffers moved beside their
+# flip-flops (POST_CTS_TCL). The accumulators' gated leaves reached 68 ps of
+# clock slew at TT in run 9, and 64 ps with the smaller clusters alone in
+# run 10, over the 60 ps that sign-off allows.
+export CTS_CLUSTER_DIAMETER = 30
+export IGS_LEAF_CENTERING = 1
 # Delay buffers taken off the register tree's head after the tree is built
 export IGS_REGISTER_TREE_TRIM = 1
 # Hold is repaired at both corners to 15 ps, since flat timing at the top

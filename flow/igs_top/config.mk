@@ -3,7 +3,7 @@
 export PLATFORM = asap7
 export DESIGN_NAME = igs_top
 export DESIGN_NICKNAME = igs_top
-export NUM_CORES = 4
+
 
 TOP_DIR = flow/igs_top
 TOP_VIEWS ?= build/top-views
@@ -76,3 +76,22 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TOP_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_report.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The tree builder makes the tree of the top's own registers. The trunk along
+# the spine, the partition taps and the register branch delay are ours.
+export IGS_SDC_FILE = $(SDC_FILE)
+export IGS_VIEW_FOLDER = $(TOP_VIEWS)
+export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
+# Target arrival of every sink in the design, in ps (clock budget document)
+export IGS_CLOCK_TARGET = 470
+# Spread of the top's own flip-flops that the leaf balance aims at, in ps
+export IGS_CLOCK_SPREAD = 40
+export HOLD_SLACK_MARGIN = 15
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report (PSM-0021).
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_pre.tcl

@@ -29,6 +29,15 @@ for {set count 0} {$count < $trim} {incr count} {
     utl::info FLW 758 "Clock tree: $name taken out ahead of [$register_root getName]"
 }
 
+# Leaf buffers beside their flip-flops
+# In the slice, the tree builder left the leaf buffers of each accumulator's
+# gated tree at the gate, up to 26 um from their flip-flops, and the clock
+# slew at those flip-flops reached 68 ps at TT against the 60 ps that sign-off
+# allows (partition run 9).
+if {[info exists ::env(IGS_LEAF_CENTERING)] && $::env(IGS_LEAF_CENTERING)} {
+    source flow/scripts/leaf_centering.tcl
+}
+
 # Port budgets against the built tree
 # The SDC's input and output delays count from the mean clock arrival at the
 # registers, which exists only once the tree is built.

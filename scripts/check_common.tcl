@@ -1,0 +1,31 @@
+# Helpers of the project's checks
+
+set failures 0
+
+proc report {name passed detail} {
+    global failures
+    puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
+    if {!$passed} {
+        incr failures
+    }
+}
+
+# Die edge that holds a port's first pin
+proc pin_side {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    return inside
+}
+
+# Arrival of clk's rising edge at a pin, in ps, with one corner loaded
+proc sink_arrival {pin} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk]} {
+        return ""
+    }
+    return [expr {[lindex [dict values [dict get $times clk]] 0] * 1e12}]
+}
