@@ -484,6 +484,30 @@ straps, for the top. The top routes to M7, and M8 and M9 carry only power.
 Static IR drop is held to 1.5% at each level, so the two levels together stay
 within 3%. The derivation is in the "Floorplan" document.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit ``0cdd4d9``, after the last change that the
+layout runs called for: each reference generator computes its next state for
+a running subcarrier and for a restart, and ``ds_sos`` only selects between
+them (top run 7 missed by 117 ps on the restart path). The outline was fixed
+at the same time.
+
+===============================  ==========================================
+item                             frozen value
+===============================  ==========================================
+die                              373.68 x 186.84 um, 69,818 um^2 (2:1)
+slice core, die                  136.080 x 76.140 um, 138.240 x 78.300 um
+estimator core, die              72.144 x 180.360 um, 74.304 x 182.520 um
+spine                            25.92 um
+plain channels                   9.288 um
+===============================  ==========================================
+
+Each partition core is its routed cell area plus its SRAM area at 54%
+(slice) or 52% (estimator), and the die follows from the partitions, the
+spine and the edge bands. The derivation is in the "Floorplan" document.
+Later changes to the frozen design are made as ECOs on its databases.
+
 Clock distribution and latency budget
 -------------------------------------
 

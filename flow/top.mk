@@ -47,7 +47,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) clean_route
 	$(TOP_FLOW) do-route
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/igs_top/final_pre.tcl
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/igs_top/final_pre.tcl flow/igs_top/eco.tcl
 	$(TOP_FLOW) clean_finish
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds

@@ -91,7 +91,7 @@ export IGS_CLOCK_TARGET = 470
 export IGS_CLOCK_SPREAD = 40
 export HOLD_SLACK_MARGIN = 15
 
-# Final report
-# The platform gives M8 and M9 no resistance, which stops the drop analysis
-# of the final report (PSM-0021).
+# Final report, with the timing ECO on the routed database ahead of it
+# (eco.tcl). The ECO may raise SLVT to this share of the cells, in %.
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_pre.tcl
+export IGS_ECO_SLVT_SHARE = 30

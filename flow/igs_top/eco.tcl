@@ -1,0 +1,92 @@
+# Timing ECO on the routed database
+# Cells on setup paths that still miss after routing move to their SLVT twin.
+# The twin has the same footprint and pins, so no wire changes and the
+# database needs only a new GDS. A round that costs hold at FF is undone, and
+# SLVT stays under the specification's 32% of cells with room to spare.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Read once for each corner, as sign-off does, or hold at FF reads a few ps off
+write_spef $::env(RESULTS_DIR)/6_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+}
+set slvt_cap [expr {$::env(IGS_ECO_SLVT_SHARE) / 100.0}]
+
+proc eco_cell_counts {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [list $cells $slvt]
+}
+
+proc eco_slack {side} {
+    return [expr {[sta::worst_slack_cmd $side] * 1e12}]
+}
+
+utl::info FLW 791 [format "ECO: setup %.1f ps, hold %.1f ps before" [eco_slack max] [eco_slack min]]
+set swapped_total 0
+for {set round 1} {$round <= 8} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 400 -endpoint_path_count 1]
+    if {![llength $paths]} break
+
+    # Data path cells of every failing path, clock tree cells left out
+    set candidates [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            set name [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
+            set clock 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set clock 1
+                }
+            }
+            if {$clock} continue
+            set twin [$db findMaster ${stem}SL]
+            if {$twin ne "NULL"} {
+                dict set candidates [$inst getName] [list $inst [$inst getMaster] $twin]
+            }
+        }
+    }
+    lassign [eco_cell_counts] cells slvt
+    set room [expr {int($slvt_cap * $cells) - $slvt}]
+    if {$room <= 0 || ![dict size $candidates]} break
+
+    set swapped {}
+    dict for {name entry} $candidates {
+        if {[llength $swapped] >= $room} break
+        lassign $entry inst old twin
+        $inst swapMaster $twin
+        lappend swapped [list $inst $old]
+    }
+    set setup [eco_slack max]
+    set hold [eco_slack min]
+    if {$hold < 0} {
+        foreach entry $swapped {
+            lassign $entry inst old
+            $inst swapMaster $old
+        }
+        utl::info FLW 792 [format "ECO round %d undone: %d swaps left hold at %.1f ps" $round [llength $swapped] $hold]
+        break
+    }
+    incr swapped_total [llength $swapped]
+    utl::info FLW 793 [format "ECO round %d: %d failing paths, %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
+        $round [llength $paths] [llength $swapped] $setup $hold]
+}
+lassign [eco_cell_counts] cells slvt
+utl::info FLW 794 [format "ECO: %d cells to SLVT in all, SLVT %d of %d cells (%.1f%%), setup %.1f ps, hold %.1f ps" \
+    $swapped_total $slvt $cells [expr {100.0 * $slvt / $cells}] [eco_slack max] [eco_slack min]]
