@@ -22,7 +22,7 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME
 	cts-slice route-slice finish-slice views-slice cts-est route-est finish-est views-est \
 	check-floorplan check-slice check-est check-partitions signoff-slice signoff-est pictures
 
-all: views-slice views-est
+all: handoff
 
 # Hardened partitions
 # Each stage reruns from its own database when the files it reads change, and

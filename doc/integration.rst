@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The interference group sounding engine (``igs_top``) is one hard macro of about
-350 x 175 um in ASAP7, with two clocks, two asynchronous resets and four
+The interference group sounding engine (``igs_top``) is one hard macro of
+373.68 x 186.84 um in ASAP7, with two clocks, two asynchronous resets and four
 functional interfaces. This page lists what the chip has to provide and what
 it gets back. The behavior at the ports is defined in the "Interface" document.
-No run of the block has finished yet, so every layout figure here is planned or
-estimated.
+The figures come from top run 8, which is routed but not signed off (see the
+README), and every SRAM timing in them rests on typical-only views.
 
 Clocks
 ------
@@ -26,8 +26,10 @@ pin. The chip must therefore deliver ``clk`` to our pin early by T, so that our
 registers see the edge at the same time as the chip registers that drive and
 receive our ports. In other words, the chip's tree treats the block as one sink
 with an insertion delay of T. The final T, at SS and at FF, comes from the
-routed top's clock report. The method is in the "Clock latency budget"
-document.
+routed top's clock report: in top run 8 the mean arrival at the block's
+registers is 486.8 ps at SS and 301.7 ps at FF (the top's own registers),
+with every register between 435.1 and 509.3 ps at SS. The method is in the
+"Clock latency budget" document.
 
 The APB budgets count from the mean arrival of ``pclk`` at the bridge
 registers in the same way. The bridge is small, and its clock arrival is short
@@ -90,8 +92,11 @@ south      scan (``scan_en``, ``scan_in``, ``scan_out``)
 =========  ============================================================
 
 The demodulator should sit against the west edge, because the stream budget of
-450 ps assumes that it is adjacent. The pin orders are written out with the
-hand-off views.
+450 ps assumes that it is adjacent. ``make handoff`` writes the pin order
+(``igs_top_pins.csv``: edge, position along it, port and layer) with the
+other hand-off views in ``build/handoff``: GDS, LEF abstract, Liberty at SS,
+TT and FF (each written in a session of its own, without driving cells on the
+ports), netlist, SPEF and SDC, and the same views of the two partitions.
 
 Scan
 ----

@@ -100,13 +100,16 @@ build/check/igs_top_final.log: $(TOP_RESULTS)/6_final.gds scripts/check_top.tcl 
 
 check-top: build/check/igs_top_final.log
 
-# Flat timing over both levels at SS and FF in both modes, on the netlists
-# and parasitics that the three sign-off runs extracted
+# Flat timing over both levels at SS and FF, on the netlists and parasitics
+# that the three sign-off runs extracted. Only the functional mode is run:
+# with scan_en held at 1, OpenSTA passes no edge through the clock gates, so
+# the shift mode would time only the ungated registers. Each level's own
+# sign-off run times the shift mode.
 CLOCK_TARGET = $(shell sed -n 's/^export IGS_CLOCK_TARGET = //p' flow/igs_top/config.mk)
 flat-timing:
 	@mkdir -p build/check
 	status=0; pids=; \
-	for run in slow:func fast:func slow:shift fast:shift; do \
+	for run in slow:func fast:func; do \
 		corner=$${run%%:*}; mode=$${run##*:}; \
 		env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TARGET=$(CLOCK_TARGET) FLAT_VIEWS=$(TOP_VIEWS) \
 			FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit scripts/flat_timing.tcl \
@@ -129,3 +132,22 @@ scan-shift: $(TOP_RESULTS)/6_final.gds
 		$(foreach slice,0 1 2 3,--map $(shell echo $$((2 * $(slice)))):$(SLICE_CHAINS):0 \
 			--map $(shell echo $$((2 * $(slice) + 1))):$(SLICE_CHAINS):1) \
 		--map 8:$(EST_CHAINS):0 --map 9:$(EST_CHAINS):1
+
+# Hand-off views of the routed top: Liberty at SS, TT and FF (a session
+# each), the LEF abstract, netlist, parasitics, constraints, GDS and pin order,
+# with the partitions' own views beside them
+HANDOFF = build/handoff
+.PHONY: handoff
+$(HANDOFF)/igs_top.done: $(TOP_RESULTS)/6_final.gds flow/igs_top/handoff.tcl constraints/igs_top.sdc
+	@mkdir -p $(HANDOFF)
+	for corner in slow typical fast; do \
+		env HANDOFF_CORNER=$$corner HANDOFF_FOLDER=$(HANDOFF) HANDOFF_VIEWS=$(TOP_VIEWS) \
+			HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
+			FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(TOP_CORES) \
+			-log $(HANDOFF)/igs_top_$$corner.log flow/igs_top/handoff.tcl > /dev/null || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/igs_top.gds
+	cp $(TOP_VIEWS)/igs_slice* $(TOP_VIEWS)/igs_est* $(HANDOFF)/
+	touch $@
+
+handoff: $(HANDOFF)/igs_top.done

@@ -31,7 +31,35 @@ run  level      stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      a
 7    igs_est    global route  +6.7      0         +15.0     0         stopped  2,554       54%     18,729
 8    igs_slice  final         +15.6     0         +13.0     0         0        2,759       56.21%  21,801
 8    igs_est    final         +38.7     0         +10.4     0         0        2,483       54.10%  18,756
+9    igs_slice  final         +1.8      0         +8.6      0         0        -           -       -
+9    igs_est    final         +45.4     0         +11.7     0         0        2,491       52.14%  18,829
+10   igs_slice  final         +7.9      0         +9.8      0         0        2,775       54.35%  21,966
+11   igs_slice  final         +8.4      0         -         0         0        -           -       -
+12   igs_slice  final         +7.7      0         +6.5      0         0        2,768       54.27%  21,896
 ===  =========  ============  ========  ========  ========  ========  =======  ==========  ======  ======
+
+From run 9 the partitions run at ``NUM_CORES=7``, and final setup and hold
+are from each run's ``signoff run`` (run 11: the flow's final report, the
+sign-off run was stopped). A dash marks a figure that was not kept.
+
+The top's runs 1 to 6 are in the record of its placement. From run 7 on:
+
+===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
+run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      area (um2)  cells
+===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
+7    igs_top  clock tree    -70       -43,000   not run   not run   stopped  -           -
+8    igs_top  placement     -4.6      -67.7     not run   not run   0        -           -
+8    igs_top  clock tree    -3.2      -8.1      +14.8     not run   not run  -           -
+8    igs_top  global route  -36.6     -         not kept  0         not run  -           -
+8    igs_top  final         -16.2     -40.0     -20.2     0         fail     6,084       52,037
+9    igs_top  placement     -2.3      -10.0     not run   not run   0        -           -
+9    igs_top  clock tree    -11.5     -102.7    +14.8     not run   not run  -           -
+===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
+
+Top slack before the final row is the flow's own, with the fast corner for
+hold; the final row is from the top's ``signoff run`` (hold at FF) and DRC
+from the kit's deck there. Area and cells are the top's own standard cells
+without taps.
 
 Records:
 
@@ -42,6 +70,11 @@ Records:
 * Partitions, runs 6 to 8: clock tree and routing (the SRAM clock pins, the
   slice's register tree, SRAM pins on the M4 tracks, the routed partitions,
   their views and checks)
+* Partitions, runs 9 to 12: the frozen outline, the slice's clock slew at TT
+  and the partitions of record
+* Top, runs 1 to 6: synthesis, floorplan and placement
+* Top, runs 7 to 9: clock tree, routing, ECO and sign-off; the clock budget
+  and flat timing of run 8
 
 The placed partitions of run 5:
 

@@ -7,7 +7,7 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set kit $::env(FLOW_HOME)/platforms/asap7
-set runs build/signoff
+set runs [expr {[info exists ::env(FLAT_RUNS)] ? $::env(FLAT_RUNS) : "build/signoff"}]
 set target $::env(FLAT_TARGET)
 set views $::env(FLAT_VIEWS)
 source scripts/check_common.tcl
@@ -83,7 +83,7 @@ proc boundary_slack {pins side} {
     if {![llength $paths]} {
         return ""
     }
-    return [expr {[get_property [lindex $paths 0] slack] * 1e12}]
+    return [get_property [lindex $paths 0] slack]
 }
 foreach {instance master} $partitions {
     set inputs [get_pins -filter "direction == input" $instance/*]
@@ -147,7 +147,20 @@ dict for {group times} $groups {
     set budget ""
     if {$group ne "top"} {
         set master [dict get $partitions $group]
-        set pin_time [sink_arrival [get_pins $group/clk]]
+        # The clock pin is hierarchical and has no timing vertex, so the
+        # arrival is read at the first load of the partition's own clock net.
+        set pin_time ""
+        foreach load [get_pins -quiet -of_objects [get_nets $group/clk]] {
+            if {[get_property $load direction] ne "input"} continue
+            set time [sink_arrival $load]
+            if {$time ne "" && ($pin_time eq "" || $time < $pin_time)} {
+                set pin_time $time
+            }
+        }
+        if {$pin_time eq ""} {
+            puts "FAIL flat_timing: no clock arrival at $group/clk"
+            exit 1
+        }
         set file [open [need $views/${master}_$corner.insertion]]
         set internal [string trim [read $file]]
         close $file

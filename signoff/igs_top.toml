@@ -92,6 +92,17 @@ scheme = "qualified"
 from = ["u_regs.response_rdata", "u_regs.response_error"]
 reason = "held in the core from the access until the request falls, and taken by the bridge only after the synchronized acknowledge rises"
 
+# Inputs that the netlist does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "the bridge starts the core access at the first pclk edge with apb_sel high and ends the transfer with apb_ready, so the access phase that apb_enable marks carries nothing more for this slave"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no register field is wider than 23 bits and writes to unlisted bits are ignored, so synthesis drops these bits of the held write data"
+
 # Code that no input sequence reaches
 [[coverage.exclude]]
 module = "igs_accum"

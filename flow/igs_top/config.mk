@@ -49,7 +49,11 @@ TOP_SLVT_FAST = $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLVT_SLOW) $(TOP_SLOW_VIEWS) $(TOP_SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLVT_FAST) $(TOP_FAST_VIEWS) $(TOP_SRAM_LIBS)
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(wildcard $(TOP_VIEWS)/igs_slice.gds $(TOP_VIEWS)/igs_est.gds)
+# Fillers of every flavor in use. The filler step stops on rows that hold
+# SLVT cells when only LVT and RVT fillers are offered (DPL-0050).
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl

@@ -85,7 +85,7 @@ set source_net $clock_port_net
 set trunk {}
 for {set stage 0} {$stage < $stages} {incr stage} {
     set x [expr {$trunk_start + ($trunk_end - $trunk_start) * $stage / ($stages - 1)}]
-    set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_$stage"]
+    set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_buffer_$stage"]
     set net [igs_clock_net "clock_trunk_$stage"]
     [$buffer findITerm A] connect $source_net
     [$buffer findITerm Y] connect $net
@@ -113,7 +113,7 @@ proc igs_nearest_stage {trunk x} {
 set roots {}
 foreach iterm [$clock_port_net getITerms] {
     set inst [$iterm getInst]
-    if {[string match clock_trunk_* [$inst getName]]} continue
+    if {[string match clock_trunk_buffer_* [$inst getName]]} continue
     set output [$inst findITerm Y]
     if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
         set port_buffer_net [$output getNet]
@@ -182,7 +182,7 @@ proc igs_leaf_balance {spread} {
                 $iterm disconnect
                 $iterm connect $leaf
             }
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master "${name}_buffer"]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $leaf
             lassign [$driver_inst getLocation] x y

@@ -1,11 +1,25 @@
 # Timing ECO on the routed database
 # Cells on setup paths that still miss after routing move to their SLVT twin.
 # The twin has the same footprint and pins, so no wire changes and the
-# database needs only a new GDS. A round that costs hold at FF is undone, and
-# SLVT stays under the specification's 32% of cells with room to spare.
+# database needs only a new GDS. A round that makes hold at FF worse than it
+# was (or negative) is undone, and SLVT stays under the specification's 32% of
+# cells with room to spare.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Instances named like a net
+# The clock script of top run 8 gave its trunk and leaf buffers the names of
+# the nets they drive, which a Verilog netlist cannot hold. Such instances
+# take a suffix, which changes no shape.
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename "[$inst getName]_buffer"
+        incr renamed
+    }
+}
+utl::info FLW 790 "ECO: $renamed instances renamed apart from nets"
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -34,6 +48,7 @@ proc eco_slack {side} {
     return [expr {[sta::worst_slack_cmd $side] * 1e12}]
 }
 
+set hold_floor [expr {min([eco_slack min], 0.0)}]
 utl::info FLW 791 [format "ECO: setup %.1f ps, hold %.1f ps before" [eco_slack max] [eco_slack min]]
 set swapped_total 0
 for {set round 1} {$round <= 8} {incr round} {
@@ -75,7 +90,7 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     set setup [eco_slack max]
     set hold [eco_slack min]
-    if {$hold < 0} {
+    if {$hold < $hold_floor} {
         foreach entry $swapped {
             lassign $entry inst old
             $inst swapMaster $old

@@ -13,51 +13,59 @@ hardened partitions, and the top (`igs_top`) that holds the input registers,
 the reference generators, the window sequencer and the APB register file.
 There are 20 SRAM macros.
 
-![Top level after placement](runs/igs_top_place.png)
+![Top level after routing, top run 8: slices in two rows about the spine, the estimator on the east side](runs/igs_top_route.png)
 
-**Status: not signed off.** The RTL, its testbench and the reference model
-are complete at full size. Every level is placed on its floorplan within
-50 ps of the 1.0 GHz period at SS; both partitions are routed to GDS with
-their clock trees. The top's clock tree, routing and the full sign-off runs
-are open, and `signoff/pending` lists every open item with its figure.
+**Status: not signed off.** Every level is routed to GDS and has a full
+`signoff run`. Both partitions end OPEN, on their mutant control bars alone.
+The top fails: its setup misses by 16.2 ps on four generator paths and hold
+by 20.2 ps on one scan input, its routing and DRC show corner spacing,
+minimum area and via enclosure markers that the router did not report, its
+final netlist fails the bench while the synthesized one passes and the two
+are proved equal, and its cell count is over the size bar. The RTL is frozen
+(commit `0cdd4d9`) and the outline is fixed. `signoff/pending` lists every
+open item with its figure.
 
 ## Targets and measured results
 
-Each figure names the run that made it (run records in `runs/`) and the
-commit it was measured on. Slack figures rest on the fakeram views, which
-have a typical corner only, so they are estimates.
+Each figure names the run that made it (records in `runs/`); all were made on
+the commits of this table's revision, from the RTL of commit `0cdd4d9`.
+Slack figures rest on the fakeram views, which have a typical corner only, so
+they are estimates. "Flat" figures come from `make flat-timing` over all three
+levels (top run 8, slice run 12, estimator run 9).
 
-| target | specification | measured | run (recorded in commit `c08527b`) |
+| target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz | slack >= 0 at every level and flat | slice +15.6 ps, estimator +38.7 ps routed; top -6.5 ps at placement, not routed | partition run 8, top run 6 |
-| hold at FF | slack >= 0 | slice +13.0 ps, estimator +10.4 ps routed; top not routed | partition run 8 |
-| uncertainty, port budgets | 30/10 ps; 450, 550, 500 ps; APB 4.0 ns | in the constraints, from the mean clock arrival; early sign-off passes at every level | CI early runs |
-| insertion delay | <= 595 ps | slice 238.0 ps, estimator 258.4 ps inside the partition (mean); top tree not built | partition run 8 |
-| skew | <= 80 ps in a partition, <= 100 ps across | spread 36.4 ps (slice), 38.0 ps (estimator); across the design not measured | partition run 8 |
-| flat insertion against budget | within 25 ps | not measured (no routed top) | open |
-| hold buffers | < 8% slice, < 10% elsewhere | 3.83% slice, 5.61% estimator; top not built | partition run 8 |
-| SLVT share | <= 32% of cells | 0% slice, 0% estimator, 22.5% of the top's cells | partition run 8, top run 4 |
-| outline | 2:1 | 369.36 x 184.68 um | top run 6 |
-| utilization | 54% slice, 52% estimator | 53.82% and 52.01% at placement, 56.21% and 54.10% routed (**missed**) | partition run 8 |
-| plain top channels | <= 12 um | 11.016 um | top run 6 |
-| M6 left to the top over partitions | >= 1/3 of tracks | 33.5% slice, 38.4% estimator | partition run 8 |
-| static IR drop | <= 3% (1.5% per level) | not run | open |
+| setup at SS, 1.0 GHz | slack >= 0 at every level and flat | slice +7.7 ps, estimator +45.4 ps; top **-16.2 ps** (4 endpoints); flat **-16.2 ps** | partition runs 12 and 9, top run 8 (sign-off) |
+| hold at SS and FF | slack >= 0 | slice +6.5 ps, estimator +11.7 ps; top **-20.2 ps** at FF (one scan input); flat **-30.2 ps** at FF, -0.2 ps at SS | as above |
+| uncertainty, port budgets | 30/10 ps; 450, 550, 500 ps; APB 4.0 ns | from the mean clock arrival; sign-off's sdc check passes at every level | partition runs 12 and 9, top run 8 |
+| insertion delay | <= 595 ps | 509.3 ps at SS, 341.6 ps at FF, flat | top run 8, flat |
+| skew | <= 80 ps in a partition, <= 100 ps across | 37.3 to 43.5 ps per partition, 40.1 ps in the top, 74.2 ps across the design at SS (74.9 ps at FF) | top run 8, flat |
+| flat insertion against budget | within 25 ps | clock pins +21.6 ps (estimator), +9.1, +23.6, +8.8, -0.6 ps (slices); the top's own registers +16.8 ps | top run 8, flat |
+| hold buffers | < 8% slice, < 10% elsewhere | 3.63% slice, 5.78% estimator, 3.68% top | partition runs 12 and 9, top run 8 |
+| SLVT share | <= 32% of cells | 0% slice, 0% estimator, 11.1% top | as above |
+| outline | 2:1, fixed at RTL freeze | 373.68 x 186.84 um (69,818 um2) | top run 8 |
+| utilization | 54% slice, 52% estimator | 54.27% and 52.14% on the routed layouts | partition runs 12 and 9 |
+| plain top channels | <= 12 um | 9.312 um | top run 8 |
+| M6 left to the top over partitions | >= 1/3 of tracks | 38.6% slice, 38.0% estimator | partition runs 12 and 9 |
+| static IR drop | <= 3% (1.5% per level) | slice 0.51%, estimator 0.70%; top **not run** (needs a passing workload on its final netlist) | partition runs 12 and 9 |
 | throughput | <= 3,840 cycles a 3,840-subcarrier symbol | 3,840 (`FIGURE symbol_cycles`) | bench, workload run |
 | latency port to accumulator write | <= 9 cycles | 8 cycles (edge 1 to edge 8) | `tests/accum` checks the write at edge 8 |
-| size | about 110,000 cells, 20 SRAMs | 120,951 cells at synthesis (4 x 18,753 slice, 17,086 estimator, 28,851 top); 20 SRAMs | first synthesis, top run 6 |
-| mutants | 26 of 30 and 14 of 20 (control) | top 28/30, 19/20; slice 27/30, 12/20 and estimator 29/30, 13/20 (**control bar missed**) | `runs/verify_mutants.rst` |
-| coverage | 90% lines and branches | 100% and 100% at the top | `runs/verify_mutants.rst` |
+| size | about 110,000 cells, 20 SRAMs | 133,329 at synthesis (4 x 18,749 slice, 16,642 estimator, 41,691 top); the top's 38,091 without buffers are **over** sign-off's 36,000 | top run 8 |
+| mutants | 85% and 70% (control) | top passes; slice 12 of 20 and estimator 13 of 20 control mutants (**missed**) | sign-off, partition runs 12 and 9 |
+| coverage | 90% lines and branches | top 100%; slice 98.8% and 96.8%; estimator 99.7% and 99.5% | sign-off, same runs |
+| DRC, LVS | clean | partitions pass; top **fails** (corner spacing and V1 enclosure markers in the spine; one M2 shape missing from the GDS) | top run 8 |
 
-The top's cell count is more than twice the 12,000-cell estimate, almost all
-in the eight reference generators (2,230 cells each). The spine that holds
-the top's logic grew from the planned 14 um to 25.92 um to hold it, and the
-die stayed at 2:1 by reshaping the partitions.
+The top's cell count is more than three times the 12,000-cell estimate,
+almost all in the eight reference generators (3,726 cells each since the RTL
+freeze). The spine that holds the top's logic grew from the planned 14 um to
+25.92 um, and the die stays 2:1 with the partitions sized from their routed
+areas ("Floorplan" document). A registered copy of `ds_sos` per generator
+(top run 9, not adopted) would bring the top back under the size bar at the
+same timing at placement; it was routed, but not signed off in time.
 
-Open items, each with its figure, are in `signoff/pending`. No level has a
-full `signoff run` yet: the partitions ran every layout, timing, crossing and
-LVS check (all passing), the estimator's DRC passed on its sampled windows,
-and the slice's DRC did not finish. The top is not routed, so flat timing,
-the clock budget report and the top's sign-off are open.
+The scan shift of all 13 chains at the top, the four-state reset check and
+the project's floorplan, hold buffer and SLVT checks are run by `make
+signoff`; their results are in the run records.
 
 ## Building and testing
 
@@ -68,12 +76,19 @@ and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the landing checks (the test command): lock, design and bench at every level, the model's and the units' tests, the slice through global placement with its gate checks, the early sign-off runs and the floorplan check; prints `N passed, M failed` |
+| `.ci/run` | the landing checks (the test command): lock, design, bench, coverage and mutants at every level, the model's and the units' tests, the slice through global placement with its gate checks, the early sign-off runs and the floorplan check; prints `N passed, M failed` |
+| `make signoff` | every level from a clean checkout to GDS (with the top's ECO stage), `signoff run` at every level, the project's checks of the partitions and the top, flat timing, the scan shift of all 13 chains and the four-state check; runs for hours |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order of the top, beside the partitions' own |
 | `make place-slice place-est` | partitions through placement (`build/flow/LEVEL/`) |
-| `make -f flow/top.mk place-top` | top views, synthesis, floorplan and placement |
+| `make views-slice views-est` | partitions to GDS and their views for the top (`build/top-views/`) |
+| `make finish-top` | the top to GDS on the partition views |
+| `make flat-timing` | flat timing over both levels at SS and FF |
 | `tb/run_bench.sh` | the twelve bench runs in Verilator |
 | `python3 model/check_model.py` | the reference model's own tests |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+
+Every figure above was made with `NUM_CORES=7`, at which the flow repeats
+exactly.
 
 `build/` is a scratch folder; every result is rebuilt from committed files.
 
