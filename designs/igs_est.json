@@ -31,6 +31,7 @@
     "top": "igs_tb",
     "files": [
       "rtl/igs_apb_bridge.v",
+      "rtl/igs_flag_copy.v",
       "rtl/igs_input.v",
       "rtl/igs_regs.v",
       "rtl/igs_reset_sync.v",

@@ -32,6 +32,7 @@
       "rtl/igs_est_power.v",
       "rtl/igs_est_readout.v",
       "rtl/igs_est_report.v",
+      "rtl/igs_flag_copy.v",
       "rtl/igs_input.v",
       "rtl/igs_regs.v",
       "rtl/igs_reset_sync.v",

@@ -256,6 +256,17 @@ module igs_top (
     genvar g;
     generate
         for (g = 0; g < PATTERNS; g = g + 1) begin : g_gen
+            // Each generator takes its own copy of the edge 1 ds_sos register.
+            // The shared one drove all eight through about 240 ps of buffers
+            // and missed the cycle by 117 ps once the clock tree was built.
+            wire sos_copy;
+
+            igs_flag_copy u_sos (
+                .clk (clk),
+                .d   (ds_sos),
+                .q   (sos_copy)
+            );
+
             igs_zc_gen u_gen (
                 .clk         (clk),
                 .reset       (core_reset),
@@ -266,7 +277,7 @@ module igs_top (
                 .cover_code  (pat_cover[16*g+15:16*g]),
                 .rebuild     (pattern_write[g]),
                 .valid       (valid),
-                .sos         (sos),
+                .sos         (sos_copy),
                 .symbol      (symbol),
                 .symbol_next (symbol_next),
                 .ready       (ready[g]),

@@ -72,63 +72,47 @@ module igs_zc_gen (
 
     wire [12:0] twice_len = {len, 1'b0};
     wire cross_fix = len[0];
+
+    // phase modulo 2N
+    wire [13:0] phase_a = building ? (first_step ? 14'd0 : {phase, 1'b0}) : (sos ? 14'd0 : {1'b0, phase});
+    wire [13:0] phase_b = building ? {13'd0, serial_bit} : {1'b0, sos ? delta_start : delta};
     wire [13:0] phase_c = ~{1'b0, twice_len};
+
+    wire [13:0] phase_save = phase_a ^ phase_b ^ phase_c;
+    wire [12:0] phase_carry = (phase_a[12:0] & phase_b[12:0]) | (phase_a[12:0] & phase_c[12:0]) | (phase_b[12:0] & phase_c[12:0]);
+    wire [13:0] phase_diff = phase_save + {phase_carry, 1'b1};
+    wire [12:0] phase_sum = phase_a[12:0] + phase_b[12:0];
+    wire phase_wrap = ~phase_diff[13];
+    wire [12:0] phase_next = phase_wrap ? phase_diff[12:0] : phase_sum;
+
+    // first difference modulo 2N
+    wire [12:0] delta_a = sos ? delta_start : delta;
+    wire [13:0] delta_save = {1'b0, delta_a} ^ {1'b0, step} ^ phase_c;
+    wire [12:0] delta_carry = (delta_a & step) | (delta_a & phase_c[12:0]) | (step & phase_c[12:0]);
+    wire [13:0] delta_diff = delta_save + {delta_carry, 1'b1};
+    wire [12:0] delta_sum = delta_a + step;
+    wire delta_wrap = ~delta_diff[13];
+    wire [12:0] delta_next = delta_wrap ? delta_diff[12:0] : delta_sum;
+
+    // scaled phase, X = p * SCALE + 8192
+    wire [23:0] scaled_delta = sos ? start_const : delta_acc;
+    wire [23:0] angle_a = building ? (first_step ? 24'd0 : {angle_acc[22:0], 1'b0}) : (sos ? 24'd8192 : angle_acc);
+    wire [23:0] angle_b = building ? (serial_bit ? {1'b0, scale} : 24'd0) : scaled_delta;
     wire [23:0] wrap_c = ~wrap_const;
 
-    // next state, once for a run and once for a restart
-    // A restart on ds_sos reaches every adder of the recursion, and through the
-    // ds_sos fanout to eight generators that missed the cycle by 117 ps after
-    // the clock tree. Both outcomes are therefore computed ahead and ds_sos
-    // only selects between them.
-    genvar restart;
-    generate
-        for (restart = 0; restart < 2; restart = restart + 1) begin : g_next
-            wire sos_case = restart == 1;
+    wire [23:0] angle_save = angle_a ^ angle_b ^ wrap_c;
+    wire [22:0] angle_carry = (angle_a[22:0] & angle_b[22:0]) | (angle_a[22:0] & wrap_c[22:0]) | (angle_b[22:0] & wrap_c[22:0]);
+    wire [23:0] angle_diff = angle_save + {angle_carry, 1'b1};
+    wire [23:0] angle_sum = angle_a + angle_b;
+    wire angle_wrap = phase_wrap & ~(building & ~second_phase);
+    wire [23:0] angle_next = angle_wrap ? angle_diff : angle_sum;
 
-            // phase modulo 2N
-            wire [13:0] phase_a = building ? (first_step ? 14'd0 : {phase, 1'b0}) : (sos_case ? 14'd0 : {1'b0, phase});
-            wire [13:0] phase_b = building ? {13'd0, serial_bit} : {1'b0, sos_case ? delta_start : delta};
-            wire [13:0] phase_save = phase_a ^ phase_b ^ phase_c;
-            wire [12:0] phase_carry = (phase_a[12:0] & phase_b[12:0]) | (phase_a[12:0] & phase_c[12:0]) | (phase_b[12:0] & phase_c[12:0]);
-            wire [13:0] phase_diff = phase_save + {phase_carry, 1'b1};
-            wire [12:0] phase_sum = phase_a[12:0] + phase_b[12:0];
-            wire phase_wrap = ~phase_diff[13];
-            wire [12:0] phase_next = phase_wrap ? phase_diff[12:0] : phase_sum;
-
-            // first difference modulo 2N
-            wire [12:0] delta_a = sos_case ? delta_start : delta;
-            wire [13:0] delta_save = {1'b0, delta_a} ^ {1'b0, step} ^ phase_c;
-            wire [12:0] delta_carry = (delta_a & step) | (delta_a & phase_c[12:0]) | (step & phase_c[12:0]);
-            wire [13:0] delta_diff = delta_save + {delta_carry, 1'b1};
-            wire [12:0] delta_sum = delta_a + step;
-            wire delta_wrap = ~delta_diff[13];
-            wire [12:0] delta_next = delta_wrap ? delta_diff[12:0] : delta_sum;
-
-            // scaled phase, X = p * SCALE + 8192
-            wire [23:0] scaled_delta = sos_case ? start_const : delta_acc;
-            wire [23:0] angle_a = building ? (first_step ? 24'd0 : {angle_acc[22:0], 1'b0}) : (sos_case ? 24'd8192 : angle_acc);
-            wire [23:0] angle_b = building ? (serial_bit ? {1'b0, scale} : 24'd0) : scaled_delta;
-            wire [23:0] angle_save = angle_a ^ angle_b ^ wrap_c;
-            wire [22:0] angle_carry = (angle_a[22:0] & angle_b[22:0]) | (angle_a[22:0] & wrap_c[22:0]) | (angle_b[22:0] & wrap_c[22:0]);
-            wire [23:0] angle_diff = angle_save + {angle_carry, 1'b1};
-            wire [23:0] angle_sum = angle_a + angle_b;
-            wire angle_wrap = phase_wrap & ~(building & ~second_phase);
-            wire [23:0] angle_next = angle_wrap ? angle_diff : angle_sum;
-
-            // scaled difference, D = d * SCALE
-            wire [23:0] scaled_save = scaled_delta ^ step_const ^ wrap_c;
-            wire [22:0] scaled_carry = (scaled_delta[22:0] & step_const[22:0]) | (scaled_delta[22:0] & wrap_c[22:0]) | (step_const[22:0] & wrap_c[22:0]);
-            wire [23:0] scaled_diff = scaled_save + {scaled_carry, 1'b1};
-            wire [23:0] scaled_sum = scaled_delta + step_const;
-            wire [23:0] scaled_next = delta_wrap ? scaled_diff : scaled_sum;
-        end
-    endgenerate
-
-    wire [12:0] phase_next = sos ? g_next[1].phase_next : g_next[0].phase_next;
-    wire [12:0] delta_next = sos ? g_next[1].delta_next : g_next[0].delta_next;
-    wire [23:0] angle_next = sos ? g_next[1].angle_next : g_next[0].angle_next;
-    wire [22:0] wrap_sum = sos ? g_next[1].angle_sum[22:0] : g_next[0].angle_sum[22:0];
-    wire [23:0] scaled_next = sos ? g_next[1].scaled_next : g_next[0].scaled_next;
+    // scaled difference, D = d * SCALE
+    wire [23:0] scaled_save = scaled_delta ^ step_const ^ wrap_c;
+    wire [22:0] scaled_carry = (scaled_delta[22:0] & step_const[22:0]) | (scaled_delta[22:0] & wrap_c[22:0]) | (step_const[22:0] & wrap_c[22:0]);
+    wire [23:0] scaled_diff = scaled_save + {scaled_carry, 1'b1};
+    wire [23:0] scaled_sum = scaled_delta + step_const;
+    wire [23:0] scaled_next = delta_wrap ? scaled_diff : scaled_sum;
 
     // state registers
     wire state_enable = valid | building | reset;
@@ -178,7 +162,7 @@ module igs_zc_gen (
     );
 
     always @(posedge wrap_clk) begin
-        wrap_const <= {wrap_sum, 1'b0};
+        wrap_const <= {angle_sum[22:0], 1'b0};
     end
 
     always @(posedge start_clk) begin

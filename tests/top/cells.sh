@@ -29,7 +29,7 @@ module igs_est (input clk, input rst_n, input scan_en, input [1:0] scan_in, outp
 endmodule
 EOF
 
-own="$rtl/igs_top.v $rtl/igs_input.v $rtl/igs_seq.v $rtl/igs_regs.v $rtl/igs_apb_bridge.v $rtl/igs_zc_gen.v $rtl/igs_zc_sin.v"
+own="$rtl/igs_top.v $rtl/igs_flag_copy.v $rtl/igs_input.v $rtl/igs_seq.v $rtl/igs_regs.v $rtl/igs_apb_bridge.v $rtl/igs_zc_gen.v $rtl/igs_zc_sin.v"
 kit="$rtl/igs_clock_gate.v $rtl/igs_sync.v $rtl/igs_reset_sync.v"
 
 # The (* keep *) on the partition copies sits on wires; moving it onto the
