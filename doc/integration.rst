@@ -5,7 +5,7 @@ The interference group sounding engine (``igs_top``) is one hard macro of
 373.68 x 186.84 um in ASAP7, with two clocks, two asynchronous resets and four
 functional interfaces. This page lists what the chip has to provide and what
 it gets back. The behavior at the ports is defined in the "Interface" document.
-The figures come from top run 8, which is routed but not signed off (see the
+The figures come from top run 9, which is routed but not signed off (see the
 README), and every SRAM timing in them rests on typical-only views.
 
 Clocks
@@ -26,9 +26,9 @@ pin. The chip must therefore deliver ``clk`` to our pin early by T, so that our
 registers see the edge at the same time as the chip registers that drive and
 receive our ports. In other words, the chip's tree treats the block as one sink
 with an insertion delay of T. The final T, at SS and at FF, comes from the
-routed top's clock report: in top run 8 the mean arrival at the block's
-registers is 486.8 ps at SS and 301.7 ps at FF (the top's own registers),
-with every register between 435.1 and 509.3 ps at SS. The method is in the
+routed top's clock report: in top run 9 the mean arrival at the top's own
+registers is 502.2 ps at SS and 310.7 ps at FF, with every register of the
+block between 426.7 and 521.3 ps at SS. The method is in the
 "Clock latency budget" document.
 
 The APB budgets count from the mean arrival of ``pclk`` at the bridge

@@ -487,11 +487,12 @@ within 3%. The derivation is in the "Floorplan" document.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``0cdd4d9``, after the last change that the
-layout runs called for: each reference generator computes its next state for
-a running subcarrier and for a restart, and ``ds_sos`` only selects between
-them (top run 7 missed by 117 ps on the restart path). The outline was fixed
-at the same time.
+The RTL was frozen at commit ``69d4282``, after the last change that the
+layout runs called for: each reference generator takes its own registered
+copy of ``ds_sos``, because the shared register drove all eight generators
+through about 240 ps of buffers and the restart path missed by 117 ps once
+the clock tree was built (top runs 7 to 9). The outline was fixed at the same
+time.
 
 ===============================  ==========================================
 item                             frozen value

@@ -54,10 +54,11 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 8    igs_top  final         -16.2     -40.0     -20.2     0         fail     6,084       52,037
 9    igs_top  placement     -2.3      -10.0     not run   not run   0        -           -
 9    igs_top  clock tree    -11.5     -102.7    +14.8     not run   not run  -           -
+9    igs_top  final         met       0         -13.3     0         fail     4,868       39,704
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
-Top slack before the final row is the flow's own, with the fast corner for
-hold; the final row is from the top's ``signoff run`` (hold at FF) and DRC
+Top slack before the final rows is the flow's own, with the fast corner for
+hold; the final rows are from the top's ``signoff run`` (hold at FF) and DRC
 from the kit's deck there. Area and cells are the top's own standard cells
 without taps.
 

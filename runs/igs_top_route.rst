@@ -50,21 +50,21 @@ Timing repair after the tree did not converge and was stopped at -70 ps
   and in each generator the restart value entered every adder of the phase
   recursion, about 20 levels of logic before the register.
 
-The second cause called for the last RTL change. Each generator now computes
-its next state twice, once for a running subcarrier and once for a restart,
-and ``sos`` only selects between them, so the ``sos`` path is the fanout and
-one multiplexer. The change is a Shannon expansion of the old next-state
+The second cause called for an RTL change. For run 8 each generator
+computed its next state twice, once for a running subcarrier and once for a
+restart, and ``sos`` only selected between them, so the ``sos`` path was the
+fanout and one multiplexer. Run 9 replaced that change (below). The change is a Shannon expansion of the old next-state
 logic. A Yosys equivalence run (``equiv_make``, ``equiv_simple``) proved the
 old and new ``igs_zc_gen`` equal register by register, with the clock gates
 held open (their enables did not change), and failed on a copy with one
 restart operand swapped (36 unproven cells). All twelve bench runs and the
-top's unit tests pass on the new RTL.
+top's unit tests passed on that RTL.
 
 Run 8
 -----
 
-Run 8 has the new generators and goes from synthesis to GDS, and it is the
-top of record. Placement with ideal clocks reached -4.6 ps (TNS -68 ps).
+Run 8 has the generators with two next states and goes from synthesis to
+GDS. Placement with ideal clocks reached -4.6 ps (TNS -68 ps).
 Leaf centering moved 46 leaf buffers, and the clock script reported::
 
     [INFO FLW-0785] Clock tree built: 2432 top flip-flops, mean 474.1 ps, 459.9 to 498.9 ps, spread 39.1 ps
@@ -143,11 +143,47 @@ or M9. Hold buffers are 3.68% of the top's cell area (3,071 cells) and SLVT
 Run 9 (a registered copy of ds_sos per generator)
 --------------------------------------------------
 
-To win back the cells, run 9 keeps the old generators and gives each one its
-own copy of the edge 1 ``ds_sos`` register, in a module of its own so that
-synthesis does not merge the eight copies. The copies equal the shared
-register at every cycle, and the bench and the top's unit tests pass.
-Placement reached -2.3 ps (TNS -10 ps), and after the tree -11.5 ps (TNS
--103 ps) with hold at +14.8 ps. It was routed without violations, and its
-finish and sign-off had not run when this record was written, so it is not
-the top of record, and its RTL is not in the frozen design.
+Run 8 put the top over sign-off's size bar, and its setup misses sat on
+paths whose cells were already SLVT. Run 9 keeps the old generators and gives
+each one its own copy of the edge 1 ``ds_sos`` register, in a module of its
+own (``igs_flag_copy``) so that synthesis does not merge the eight copies.
+The copies equal the shared register at every cycle, and the bench and the
+top's unit tests pass. This is the frozen RTL, and run 9 is the top of
+record. It ran with the configuration of run 8, except that its clock
+buffers still carried the old names, which its ECO stage renamed (508).
+
+==============================  ============  ============
+figure                          run 8         run 9
+==============================  ============  ============
+top cells at synthesis          41,691        30,848
+placement, WNS / TNS            -4.6 / -68    -2.3 / -10
+after the tree, WNS / TNS       -3.2 / -8     -11.5 / -103
+router violations, final        0             0
+sign-off setup, worst           -16.2 ps      met
+sign-off hold at FF, worst      -20.2 ps      -13.3 ps
+hold buffers, SLVT              3.68%, 11.1%  5.15%, 6.2%
+clock slew at TT, worst         81.2 ps       73.4 ps
+==============================  ============  ============
+
+The register chain of run 9 came out at its shortest (one buffer) and still
+put the top's own registers 28 ps after T in the tree script's estimate
+(32.2 ps flat), because the roots hang on a trunk stage near the middle of
+the spine. A root fed from an earlier stage is the fix for the next run.
+
+Its full sign-off run passed every check that run 8 passed, and size,
+setup, structure (with the unread APB inputs listed) and the stale rows'
+checks besides. The DRC deck was still running when this record was written.
+The misses are those of run 8 less size and setup, each in
+``signoff/pending``: hold at FF on the same scan input, two clock pins over
+60 ps of slew at TT, the routing and DRC markers in the spine and three M2
+shapes missing from the GDS, the final-netlist bench, ``scan_in[12]``
+without a port buffer and one net over the slew limit, and the levels,
+power, ir and record checks that wait on those. The project checks of the
+top all pass (``check_top.tcl``, hold buffers 5.15%, SLVT 6.2%).
+
+The scan shift through all 13 chains of the routed design, top and
+partitions together in Icarus at 100 MHz, passed on run 8 (``SCAN PASS: 5812
+bits over 13 chains``, chains of 777, 776, 1056, 1055, 1215 and 75 flip-flops)
+and on run 9 (``SCAN PASS: 5856 bits over 13 chains``, the top's two ``clk``
+chains 1,219 long with the eight new registers). The script fails when a
+chain it is given does not exist (``SCAN FAIL: ... has no chain 5``).

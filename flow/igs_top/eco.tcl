@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Instances named like a net
-# The clock script of top run 8 gave its trunk and leaf buffers the names of
+# The clock script of top runs 8 and 9 gave its trunk and leaf buffers the names of
 # the nets they drive, which a Verilog netlist cannot hold. Such instances
 # take a suffix, which changes no shape.
 set renamed 0
