@@ -44,6 +44,7 @@ if {$corner eq "slow"} {
     set die [$block getDieArea]
     set rows {}
     foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
