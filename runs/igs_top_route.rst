@@ -170,10 +170,13 @@ put the top's own registers 28 ps after T in the tree script's estimate
 (32.2 ps flat), because the roots hang on a trunk stage near the middle of
 the spine. A root fed from an earlier stage is the fix for the next run.
 
-Its full sign-off run passed every check that run 8 passed, and size,
-setup, structure (with the unread APB inputs listed) and the stale rows'
-checks besides. The DRC deck was still running when this record was written.
-The misses are those of run 8 less size and setup, each in
+Its full sign-off run (in a second checkout of the same commit, so its lock
+check was not applicable) ends::
+
+    SIGNOFF FAIL igs_top (not signed off): 17 passed; failed: size; open: gatesim, routing, power, ir, drc, lvs, slack, clocks, electrical, levels, record
+
+Size failed only on its stale pending row, which is gone. The misses are
+those of run 8 less size and setup, each in
 ``signoff/pending``: hold at FF on the same scan input, two clock pins over
 60 ps of slew at TT, the routing and DRC markers in the spine and three M2
 shapes missing from the GDS, the final-netlist bench, ``scan_in[12]``
