@@ -23,8 +23,17 @@ if {$mode eq "func"} {
     # Scan enable is tied low in mission mode.
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-    # Scan enable is held high while the chains shift.
-    set_case_analysis 1 [get_ports scan_en]
+    # Scan enable is held high at the scan flip-flops while the chains shift.
+    # The clock gates' SE pins stay free: the timer passes no clock edge
+    # through an ICG whose SE is held at 1, which would leave every flip-flop
+    # behind a gate untimed in this mode. Free, the gates pass the clock, so
+    # every chain is timed, and scan_en gets the gates' enable check.
+    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] \
+        -filter "direction == input && name == SE"]
+    # The netlist has none before scan insertion.
+    if {[llength $scan_enables]} {
+        set_case_analysis 1 $scan_enables
+    }
 }
 
 # Port groups
@@ -77,9 +86,9 @@ set_input_delay {*}$outside -max $input_max $scan_inputs
 set_input_delay {*}$outside -min $input_min $scan_inputs
 set_output_delay {*}$outside -max $output_max $scan_outputs
 set_output_delay {*}$outside -min $output_min $scan_outputs
+set_input_delay {*}$outside -max $input_max [get_ports scan_en]
+set_input_delay {*}$outside -min $input_min [get_ports scan_en]
 if {$mode eq "flow"} {
-    set_input_delay {*}$outside -max $input_max [get_ports scan_en]
-    set_input_delay {*}$outside -min $input_min [get_ports scan_en]
     # scan_en switches only around shift bursts on the 10 ns shift clock, so
     # the flow checks its setup over ten cycles and keeps hold on the same
     # edge. Sign-off times it in the shift mode instead.

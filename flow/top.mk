@@ -100,16 +100,13 @@ build/check/igs_top_final.log: $(TOP_RESULTS)/6_final.gds scripts/check_top.tcl 
 
 check-top: build/check/igs_top_final.log
 
-# Flat timing over both levels at SS and FF, on the netlists and parasitics
-# that the three sign-off runs extracted. Only the functional mode is run:
-# with scan_en held at 1, OpenSTA passes no edge through the clock gates, so
-# the shift mode would time only the ungated registers. Each level's own
-# sign-off run times the shift mode.
+# Flat timing over both levels at SS and FF in both modes, on the netlists
+# and parasitics that the three sign-off runs extracted
 CLOCK_TARGET = $(shell sed -n 's/^export IGS_CLOCK_TARGET = //p' flow/igs_top/config.mk)
 flat-timing:
 	@mkdir -p build/check
 	status=0; pids=; \
-	for run in slow:func fast:func; do \
+	for run in slow:func fast:func slow:shift fast:shift; do \
 		corner=$${run%%:*}; mode=$${run##*:}; \
 		env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TARGET=$(CLOCK_TARGET) FLAT_VIEWS=$(TOP_VIEWS) \
 			FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit scripts/flat_timing.tcl \
@@ -133,21 +130,74 @@ scan-shift: $(TOP_RESULTS)/6_final.gds
 			--map $(shell echo $$((2 * $(slice) + 1))):$(SLICE_CHAINS):1) \
 		--map 8:$(EST_CHAINS):0 --map 9:$(EST_CHAINS):1
 
-# Hand-off views of the routed top: Liberty at SS, TT and FF (a session
-# each), the LEF abstract, netlist, parasitics, constraints, GDS and pin order,
-# with the partitions' own views beside them
+# Hand-off views
+# Every level's views are written from its routed database and its sign-off
+# run as they stand: GDS, LEF, Liberty at SS, TT and FF in the functional
+# mode (a session each, without driving cells), netlist, SPEF per corner, SDC
+# per mode and pin order. Those inputs are named by absolute path, which no
+# rule here matches, so that make handoff never reruns the flow or sign-off.
+# A missing one stops it with "No rule to make target".
 HANDOFF = build/handoff
-.PHONY: handoff
-$(HANDOFF)/igs_top.done: $(TOP_RESULTS)/6_final.gds flow/igs_top/handoff.tcl constraints/igs_top.sdc
-	@mkdir -p $(HANDOFF)
-	for corner in slow typical fast; do \
-		env HANDOFF_CORNER=$$corner HANDOFF_FOLDER=$(HANDOFF) HANDOFF_VIEWS=$(TOP_VIEWS) \
-			HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
-			FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(TOP_CORES) \
-			-log $(HANDOFF)/igs_top_$$corner.log flow/igs_top/handoff.tcl > /dev/null || exit 1; \
-	done
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/igs_top.gds
-	cp $(TOP_VIEWS)/igs_slice* $(TOP_VIEWS)/igs_est* $(HANDOFF)/
-	touch $@
+HANDOFF_WORK = build/handoff-work
+HANDOFF_SCRIPTS = $(addprefix flow/scripts/,handoff_liberty.tcl handoff_sdc.tcl handoff_layout.tcl abstract.tcl)
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# The GDS keeps the kit's layers only. KLayout writes the top's placement
+# blockages over the partitions on a layer of its own (31/0), which no mask
+# uses.
+KIT_LAYERS = $(shell sed -n 's:.*<source>\([0-9]*/[0-9]*\)@1</source>.*:\1:p' \
+	$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp | sort -u | paste -sd' ')
 
-handoff: $(HANDOFF)/igs_top.done
+# Level $(1), with the partitions $(2) inside it
+# Liberty and SDC are timed on sign-off's copy of the database, whose names
+# sign-off unescaped to match its parasitics.
+define handoff_level
+$(HANDOFF)/$(1)/$(1).done: $(HANDOFF_SCRIPTS) constraints/$(1).sdc $(foreach part,$(2),$(HANDOFF)/$(part)/$(part).done) \
+		$(abspath $(addprefix build/flow/$(1)/results/asap7/$(1)/base/,6_final.odb 6_final.gds)) \
+		$(abspath $(addprefix build/signoff/$(1)/,layout/final.odb layout/final.v \
+			parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef))
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	for corner in SS TT FF; do \
+		env HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$$$corner HANDOFF_FOLDER=$(HANDOFF)/$(1) \
+			HANDOFF_LIBS="$(foreach part,$(2),$(HANDOFF)/$(part)/$(part)_$$$$corner.lib)" \
+			HANDOFF_ODB=build/signoff/$(1)/layout/final.odb HANDOFF_SPEF=build/signoff/$(1)/parasitics/$$$$corner.spef \
+			HANDOFF_SDC=constraints/$(1).sdc FLOW_HOME=$(FLOW_HOME) \
+			openroad -exit -no_splash -threads $(TOP_CORES) -log $(HANDOFF_WORK)/$(1)/liberty_$$$$corner.log \
+			flow/scripts/handoff_liberty.tcl > /dev/null || exit 1; \
+		cp build/signoff/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; \
+	done
+	for mode in func shift; do \
+		env HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$$$mode HANDOFF_FOLDER=$(HANDOFF)/$(1) \
+			HANDOFF_LIBS="$(foreach part,$(2),$(HANDOFF)/$(part)/$(part)_SS.lib)" \
+			HANDOFF_ODB=build/signoff/$(1)/layout/final.odb HANDOFF_SPEF=build/signoff/$(1)/parasitics/SS.spef \
+			HANDOFF_SDC=constraints/$(1).sdc FLOW_HOME=$(FLOW_HOME) \
+			openroad -exit -no_splash -threads $(TOP_CORES) -log $(HANDOFF_WORK)/$(1)/sdc_$$$$mode.log \
+			flow/scripts/handoff_sdc.tcl > /dev/null || exit 1; \
+	done
+	env HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(HANDOFF)/$(1) HANDOFF_ODB=build/flow/$(1)/results/asap7/$(1)/base/6_final.odb \
+		$(if $(2),HANDOFF_ABSTRACT=1) openroad -exit -no_splash -threads $(TOP_CORES) \
+		-log $(HANDOFF_WORK)/$(1)/layout.log flow/scripts/handoff_layout.tcl > /dev/null
+	$(if $(2),,env VIEW_LEVEL=$(1) VIEW_FOLDER=$(HANDOFF)/$(1) VIEW_ODB=build/flow/$(1)/results/asap7/$(1)/base/6_final.odb \
+		openroad -exit -no_splash -log $(HANDOFF_WORK)/$(1)/abstract.log flow/scripts/abstract.tcl > /dev/null)
+	strm2gds --layer-map="$(KIT_LAYERS)" --skip-unknown-layers \
+		build/flow/$(1)/results/asap7/$(1)/base/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp build/signoff/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	touch $$@
+endef
+
+$(eval $(call handoff_level,igs_slice))
+$(eval $(call handoff_level,igs_est))
+$(eval $(call handoff_level,igs_top,igs_slice igs_est))
+
+.PHONY: handoff check-handoff check-handoff-bad
+handoff: $(HANDOFF)/igs_top/igs_top.done
+
+# Read-back of every view: netlist, LEF, SPEF and SDC in OpenROAD, GDS and
+# pin order against the netlists, and each Liberty view against its level's
+# own timing at named pins
+check-handoff: handoff
+	$(HANDOFF_PYTHON) scripts/check_handoff.py --folder $(HANDOFF) --work $(HANDOFF_WORK)/check
+
+# The same checks on inputs spoiled on purpose, each of which must fail
+check-handoff-bad: handoff
+	$(HANDOFF_PYTHON) scripts/check_handoff.py --folder $(HANDOFF) --work $(HANDOFF_WORK)/bad --bad

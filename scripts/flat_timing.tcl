@@ -59,8 +59,21 @@ set ::clock_tree_built 1
 source constraints/igs_top.sdc
 set_propagated_clock [all_clocks]
 
+# Shift mode in the partitions
+# The top's constraints hold SE at the top's own scan flip-flops. The
+# partitions' scan flip-flops get the same, so that their clock gates stay
+# free and every chain is timed, as in each partition's own shift mode.
+if {$mode eq "shift"} {
+    set scan_enables [get_pins -hierarchical -filter "direction == input" */SE]
+    set scan_enables [lmap pin $scan_enables {
+        expr {[string match SDF* [get_property [$pin instance] ref_name]] ? $pin : [continue]}
+    }]
+    set_case_analysis 1 $scan_enables
+    puts "Shift mode: SE held at 1 on [llength $scan_enables] scan flip-flops"
+}
+
 # Nets without parasitics, listed for the log
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 
 # Slack over the whole design
 sta::worst_slack_cmd max
@@ -74,6 +87,25 @@ if {$corner eq "slow"} {
 }
 report hold [expr {$hold >= 0}] [format "%s %s: worst %.1f ps, total %.1f ps" $corner $mode \
     [expr {$hold * 1e12}] [expr {$hold_tns * 1e12}]]
+
+# Worst endpoints, for the log
+foreach side {max min} {
+    if {$side eq "max" && $corner ne "slow"} continue
+    report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end
+    report_checks -path_delay $side -format full_clock_expanded -digits 1
+}
+
+# Every scan flip-flop timed
+# A scan input with no path in this mode would leave its chain unchecked.
+set untimed_scan {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    set pin [get_pins [get_full_name $cell]/SI]
+    if {![llength [find_timing_paths -to $pin -path_delay min]]} {
+        lappend untimed_scan [get_full_name $pin]
+    }
+}
+report scan_timed [expr {![llength $untimed_scan]}] [format "%s %s: %d scan inputs with no timed path%s" \
+    $corner $mode [llength $untimed_scan] [expr {[llength $untimed_scan] ? ", first [lindex $untimed_scan 0]" : ""}]]
 
 # Boundary paths
 # Every path that enters or leaves a partition passes one of its

@@ -80,6 +80,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TOP_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_report.tcl
 export SKIP_REPORT_METRICS = 1
+# Repair aims 20% under the kit's 320 ps slew limit: a long net that left
+# placement just under it reached 334 ps once routed (top run 9).
+export SLEW_MARGIN = 20
 
 # Clock tree
 # The tree builder makes the tree of the top's own registers. The trunk along

@@ -69,22 +69,49 @@ foreach name $::igs_partition_clocks {
     dict set pins $name [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
 }
 
+# Upper tree
+# The tree builder also joined the segment roots by a tree of its own from
+# the port, which the trunk replaces. The roots go on the port net until
+# their chains are built, and every clock buffer left without loads is
+# removed.
+set clock_port_net [[$block findBTerm clk] getNet]
+foreach stage $::igs_segments {
+    set root [[$block findInst clock_segment_buffer_$stage] findITerm A]
+    $root disconnect
+    $root connect $clock_port_net
+}
+set removed 0
+set pruning 1
+while {$pruning} {
+    set pruning 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+        set input [$inst findITerm A]
+        $input disconnect
+        $output disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set pruning 1
+    }
+}
+utl::info FLW 787 "Clock tree: $removed buffers of the upper tree removed"
+estimate_parasitics -placement
+
 # Trunk
-# Buffers at most 60 um apart along the middle of the spine, from the clk
-# port to just short of the estimator's clock pin. Partition taps hang on the
+# BUFx12f stages along the middle of the spine, at the positions that
+# cts_pre.tcl chose. Partition taps and register segments hang on the
 # nearest stage.
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set trunk_end 0.0
-dict for {name pin} $pins {
-    set trunk_end [expr {max($trunk_end, [lindex $pin 0] - 8.0)}]
-}
-set trunk_start 4.0
-set stages [expr {int(ceil(($trunk_end - $trunk_start) / 60.0)) + 1}]
-set clock_port_net [[$block findBTerm clk] getNet]
 set source_net $clock_port_net
 set trunk {}
-for {set stage 0} {$stage < $stages} {incr stage} {
-    set x [expr {$trunk_start + ($trunk_end - $trunk_start) * $stage / ($stages - 1)}]
+foreach x $::igs_trunk_x {
+    set stage [llength $trunk]
     set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_buffer_$stage"]
     set net [igs_clock_net "clock_trunk_$stage"]
     [$buffer findITerm A] connect $source_net
@@ -94,10 +121,6 @@ for {set stage 0} {$stage < $stages} {incr stage} {
     set source_net $net
 }
 
-# Register branch
-# The tree builder's roots move from the port net onto a chain of delay
-# buffers fed from the nearest trunk stage, and the chain grows until the
-# mean arrival at the top's flip-flops reaches the target.
 proc igs_nearest_stage {trunk x} {
     set best ""
     foreach stage $trunk {
@@ -108,39 +131,40 @@ proc igs_nearest_stage {trunk x} {
     return [lindex $best 1]
 }
 
-# Tree roots on the port net, seen through the buffer that placement put on
-# the long port wire, which the trunk makes redundant
-set roots {}
-foreach iterm [$clock_port_net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match clock_trunk_buffer_* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-        set port_buffer_net [$output getNet]
-        set loads {}
-        foreach load [$port_buffer_net getITerms] {
-            if {$load ne $output} {
-                lappend loads $load
+# Flip-flops of each register segment, found through its tree
+proc igs_segment_flops {stage} {
+    set block [ord::get_db_block]
+    set pins {}
+    set nets [list [[[$block findInst clock_segment_buffer_$stage] findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[dict exists $::igs_flop_pins $iterm]} {
+                lappend pins [dict get $::igs_flop_pins $iterm]
+                continue
+            }
+            if {[string match *DF* [$master getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
             }
         }
-        foreach load $loads {
-            $load disconnect
-            $load connect $clock_port_net
-        }
-        $iterm disconnect
-        $output disconnect
-        utl::info FLW 787 "Clock tree: port buffer [$inst getName] taken out"
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $port_buffer_net
-        lappend roots {*}$loads
-    } else {
-        lappend roots $iterm
     }
+    return $pins
 }
-if {![llength $roots]} {
-    utl::error FLW 783 "Clock tree: the port net drives no tree root"
+set ::igs_flop_pins [dict create]
+foreach pin [igs_top_flops] {
+    dict set ::igs_flop_pins [sta::sta_to_db_pin $pin] $pin
 }
-estimate_parasitics -placement
+set ::igs_segment_flops [dict create]
+foreach stage $::igs_segments {
+    dict set ::igs_segment_flops $stage [igs_segment_flops $stage]
+}
 
 # Leaf buffers beside their flip-flops, before the leaves are balanced
 source flow/scripts/leaf_centering.tcl
@@ -148,10 +172,10 @@ estimate_parasitics -placement
 
 # Leaf balance
 # The tree builder balances the gated branches against the free ones
-# coarsely, and across the long spine its leaves spread over about 90 ps.
-# Each leaf net whose earliest flip-flop is more than IGS_CLOCK_SPREAD ahead
-# of the latest one gets a buffer at its head, in rounds, as long as that
-# does not make it the latest.
+# coarsely, and the segments' trees differ in depth. Each leaf net whose
+# earliest flip-flop is more than IGS_CLOCK_SPREAD ahead of the latest one
+# gets a buffer at its head, in rounds, as long as that does not make it the
+# latest.
 set ::igs_leaf_count 0
 proc igs_leaf_balance {spread} {
     set block [ord::get_db_block]
@@ -196,18 +220,6 @@ proc igs_leaf_balance {spread} {
         estimate_parasitics -placement
     }
 }
-igs_leaf_balance $::env(IGS_CLOCK_SPREAD)
-
-proc igs_flop_mean {} {
-    return [igs_mean [lmap pin [igs_top_flops] {igs_arrival $pin}]]
-}
-set root_x 0.0
-set root_y 0.0
-foreach root $roots {
-    lassign [$root getAvgXY] placed x y
-    set root_x [expr {$root_x + $x / double($dbu) / [llength $roots]}]
-    set root_y [expr {$root_y + $y / double($dbu) / [llength $roots]}]
-}
 
 # Chain of delay buffers from a trunk net to a set of pins, grown at its head
 # until the measured arrival reaches the goal, keeping whichever length lands
@@ -222,7 +234,25 @@ proc igs_chain {label source loads measure goal x y} {
     }
     set chain {}
     set head_net $load_net
-    set best ""
+
+    # No chain at all, when the source alone reaches the goal
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $source
+    }
+    estimate_parasitics -placement
+    set time [{*}$measure]
+    if {$time >= $goal} {
+        odb::dbNet_destroy $load_net
+        utl::info FLW 784 [format "Clock tree: %s with no chain, %.1f ps against %.1f ps" $label $time $goal]
+        return $time
+    }
+    set best [expr {$goal - $time}]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $load_net
+    }
+
     while {[llength $chain] < 30} {
         set stage [llength $chain]
         set buffer [odb::dbInst_create $block $master "${label}_buffer_$stage"]
@@ -232,10 +262,19 @@ proc igs_chain {label source loads measure goal x y} {
         estimate_parasitics -placement
         set time [{*}$measure]
         set off [expr {abs($time - $goal)}]
-        if {$best ne "" && $off >= $best} {
+        if {$off >= $best} {
             [$buffer findITerm A] disconnect
             [$buffer findITerm Y] disconnect
             odb::dbInst_destroy $buffer
+            if {![llength $chain]} {
+                foreach iterm $loads {
+                    $iterm disconnect
+                    $iterm connect $source
+                }
+                odb::dbNet_destroy $load_net
+                estimate_parasitics -placement
+                break
+            }
             set last [lindex $chain end]
             [$last findITerm A] disconnect
             [$last findITerm A] connect $source
@@ -260,6 +299,7 @@ proc igs_chain {label source loads measure goal x y} {
 proc igs_chain_remove {label source} {
     set block [ord::get_db_block]
     set load_net [$block findNet "${label}_0"]
+    if {$load_net eq "NULL"} return
     foreach iterm [$load_net getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} continue
         $iterm disconnect
@@ -273,24 +313,44 @@ proc igs_chain_remove {label source} {
     }
 }
 
-set register_source [igs_nearest_stage $trunk $root_x]
-igs_chain clock_registers $register_source $roots igs_flop_mean $target \
-    [expr {$root_x - 2.0}] $root_y
+proc igs_segment_mean {pins} {
+    return [igs_mean [lmap pin $pins {igs_arrival $pin}]]
+}
 
-# The chain changes the slew at the roots, so the leaves are balanced again.
-# That delays some leaves and raises the mean, so the chain is then built
-# again, shorter, on the balanced leaves.
-igs_leaf_balance $::env(IGS_CLOCK_SPREAD)
-if {abs([igs_flop_mean] - $target) > 8.0} {
-    set roots {}
-    foreach iterm [[$block findNet clock_registers_0] getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT"} {
-            lappend roots $iterm
-        }
+# Register segment chains
+# Each segment root is fed from its own trunk stage through a chain that
+# brings the mean arrival of its flip-flops to the target. The leaves are then
+# balanced, which delays some of them, and a segment whose mean has moved
+# more than 8 ps gets its chain built again.
+proc igs_segment_chain {stage trunk segment_flops target} {
+    set block [ord::get_db_block]
+    set buffer [$block findInst clock_segment_buffer_$stage]
+    lassign [$buffer getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$x / double($dbu) - 2.0}]
+    set y [expr {$y / double($dbu)}]
+    # A segment whose tree is deep overshoots the target even on its own
+    # stage, and is then fed from the stage before.
+    for {set source_stage $stage} {$source_stage >= 0} {incr source_stage -1} {
+        set source [lindex $trunk $source_stage 1]
+        set time [igs_chain clock_registers_$stage $source [list [$buffer findITerm A]] \
+            [list igs_segment_mean [dict get $segment_flops $stage]] $target $x $y]
+        if {$time <= $target + 8.0 || $source_stage == 0} break
+        igs_chain_remove clock_registers_$stage $source
+        [$buffer findITerm A] disconnect
     }
-    igs_chain_remove clock_registers $register_source
-    igs_chain clock_registers $register_source $roots igs_flop_mean $target \
-        [expr {$root_x - 2.0}] $root_y
+    return $source
+}
+set sources [dict create]
+foreach stage $::igs_segments {
+    dict set sources $stage [igs_segment_chain $stage $trunk $::igs_segment_flops $target]
+}
+igs_leaf_balance $::env(IGS_CLOCK_SPREAD)
+foreach stage $::igs_segments {
+    if {abs([igs_segment_mean [dict get $::igs_segment_flops $stage]] - $target) > 8.0} {
+        igs_chain_remove clock_registers_$stage [dict get $sources $stage]
+        igs_segment_chain $stage $trunk $::igs_segment_flops $target
+    }
 }
 
 # Partition taps
@@ -317,8 +377,42 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Tap trim
+# A BUFx4 step is 15 to 20 ps, and legalization moves the chains a little.
+# The buffer next to each partition pin takes whichever drive strength
+# lands its pin nearest the budget.
+foreach name [dict keys $budgets] {
+    set buffer [$block findInst "clock_${name}_buffer_0"]
+    if {$buffer eq "NULL"} continue
+    set pin [sta::find_pin "$name/clk"]
+    set budget [dict get $budgets $name]
+    set best_master [$buffer getMaster]
+    set best [expr {abs([igs_arrival $pin] - $budget)}]
+    foreach candidate {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+            BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+        $buffer swapMaster [$db findMaster $candidate]
+        estimate_parasitics -placement
+        set off [expr {abs([igs_arrival $pin] - $budget)}]
+        if {$off < $best} {
+            set best $off
+            set best_master [$buffer getMaster]
+        }
+    }
+    $buffer swapMaster $best_master
+    utl::info FLW 784 [format "Clock tree: %s tap ends on %s, %.1f ps from its budget" \
+        $name [$best_master getName] $best]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Arrivals at the slow corner
 proc igs_clock_summary {label budgets} {
+    dict for {stage pins} $::igs_segment_flops {
+        set times [lmap pin $pins {igs_arrival $pin}]
+        utl::info FLW 789 [format "Clock tree %s: segment %d, %d flip-flops, mean %.1f ps, %.1f to %.1f ps" \
+            $label $stage [llength $times] [igs_mean $times] [tcl::mathfunc::min {*}$times] \
+            [tcl::mathfunc::max {*}$times]]
+    }
     set times [lmap pin [igs_top_flops] {igs_arrival $pin}]
     utl::info FLW 785 [format "Clock tree %s: %d top flip-flops, mean %.1f ps, %.1f to %.1f ps, spread %.1f ps" \
         $label [llength $times] [igs_mean $times] [tcl::mathfunc::min {*}$times] \

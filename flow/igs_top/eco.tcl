@@ -4,9 +4,17 @@
 # database needs only a new GDS. A round that makes hold at FF worse than it
 # was (or negative) is undone, and SLVT stays under the specification's 32% of
 # cells with room to spare.
+#
+# The session is started by final_pre.tcl and writes no database, because
+# extraction drops the router's patches. It lists its renames and swaps for
+# the final report, which makes them on the routed wires.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set changes [open $::env(RESULTS_DIR)/6_eco_changes.txt w]
 
 # Instances named like a net
 # The clock script of top runs 8 and 9 gave its trunk and leaf buffers the names of
@@ -15,6 +23,7 @@ set db [ord::get_db]
 set renamed 0
 foreach inst [$block getInsts] {
     if {[$block findNet [$inst getName]] ne "NULL"} {
+        puts $changes [list rename [$inst getName] "[$inst getName]_buffer"]
         $inst rename "[$inst getName]_buffer"
         incr renamed
     }
@@ -51,6 +60,7 @@ proc eco_slack {side} {
 set hold_floor [expr {min([eco_slack min], 0.0)}]
 utl::info FLW 791 [format "ECO: setup %.1f ps, hold %.1f ps before" [eco_slack max] [eco_slack min]]
 set swapped_total 0
+set kept {}
 for {set round 1} {$round <= 8} {incr round} {
     set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 400 -endpoint_path_count 1]
     if {![llength $paths]} break
@@ -99,9 +109,17 @@ for {set round 1} {$round <= 8} {incr round} {
         break
     }
     incr swapped_total [llength $swapped]
+    lappend kept {*}$swapped
     utl::info FLW 793 [format "ECO round %d: %d failing paths, %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
         $round [llength $paths] [llength $swapped] $setup $hold]
 }
 lassign [eco_cell_counts] cells slvt
 utl::info FLW 794 [format "ECO: %d cells to SLVT in all, SLVT %d of %d cells (%.1f%%), setup %.1f ps, hold %.1f ps" \
     $swapped_total $slvt $cells [expr {100.0 * $slvt / $cells}] [eco_slack max] [eco_slack min]]
+
+# Swaps kept
+foreach entry $kept {
+    set inst [lindex $entry 0]
+    puts $changes [list swap [$inst getName] [[$inst getMaster] getName]]
+}
+close $changes

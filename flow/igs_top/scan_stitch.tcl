@@ -72,19 +72,38 @@ proc chain_order {flops column_width} {
 }
 
 # Net behind an input port, past its port buffer
-proc port_load_net {bterm} {
+# The flow buffers only the ports that the netlist reads, and a scan input
+# that the RTL leaves open gets its buffer here, at the port.
+proc port_load_net {bterm chain} {
+    set block [ord::get_db_block]
     set net [$bterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] [$bterm getName]]
+        set net [odb::dbNet_create $block [$bterm getName]]
         $bterm connect $net
     }
+    set buffered 0
     while {[llength [$net getITerms]] == 1} {
         set iterm [lindex [$net getITerms] 0]
         set inst [$iterm getInst]
         if {![string match BUF* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} break
         set net [[$inst findITerm Y] getNet]
+        set buffered 1
     }
-    return $net
+    if {$buffered} {
+        return $net
+    }
+    set load_net [odb::dbNet_create $block "scan_in_chain_$chain"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $load_net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $load_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+    $buffer setPlacementStatus PLACED
+    return $load_net
 }
 
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -102,7 +121,7 @@ dict for {chain flops} $chains {
     }
 
     # Scan input to the first SI, then QN to SI along the chain
-    set previous [port_load_net [$block findBTerm "scan_in\[$chain\]"]]
+    set previous [port_load_net [$block findBTerm "scan_in\[$chain\]"] $chain]
     set position 0
     foreach inst $order {
         set scan_input [$inst findITerm SI]
