@@ -22,7 +22,14 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME
 	cts-slice route-slice finish-slice views-slice cts-est route-est finish-est views-est \
 	check-floorplan check-slice check-est check-partitions signoff-slice signoff-est pictures
 
-all: handoff
+# Everything from a clean checkout: sign-off of every level, then the hand-off
+# views, which are written from the sign-off runs, and their read-back.
+all:
+	status=0; \
+	for part in signoff handoff check-handoff; do \
+		$(MAKE) --no-print-directory $$part || { status=1; echo "make: $$part failed"; }; \
+	done; \
+	exit $$status
 
 # Hardened partitions
 # Each stage reruns from its own database when the files it reads change, and

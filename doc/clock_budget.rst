@@ -80,24 +80,34 @@ The partition figures are from partition run 12 (slice) and run 9
 Top clock tree
 --------------
 
-The tree builder makes the tree of the top's own registers, with the
+The tree builder makes the trees of the top's own registers, with the
 partitions' clock pins taken off the net beforehand. The rest is the
-project's own script, run after the builder:
+project's own script, on both sides of the builder:
 
-* A trunk of BUFx12f buffers at most 60 um apart runs along the middle of the
-  spine, from the west ``clk`` pin to just short of the estimator's clock pin.
+* The trunk stages are BUFx12f buffers at most 60 um apart along the middle of
+  the spine, from the west ``clk`` pin to just short of the estimator's clock
+  pin. Their positions are fixed before the builder runs.
+* Each clock sink of the top (flip-flop or clock gate) is put on the segment
+  of its nearest trunk stage, behind a segment buffer of its own, so the
+  builder makes one local tree per segment. Left as one tree, it was rooted
+  near the middle of the spine and its first level ran up to 150 um to the
+  west edge, whose leaves came 60 ps late (top run 9).
+* After the builder, its tree above the segment buffers is removed, the trunk
+  is built, and each segment buffer is fed from its own stage through a chain
+  of BUFx4 buffers that brings the mean arrival of its flip-flops to T. A
+  segment whose tree is deep overshoots T even with no chain, and is then fed
+  from the stage before. This is the delayed branch, one for each segment.
 * Each partition clock pin is fed from the nearest trunk stage through a
   chain of BUFx4 buffers placed in the spine next to the pin. The chain grows
   one buffer at a time until the pin's arrival reaches B(p), and keeps
-  whichever length lands nearer.
-* The roots of the register tree move onto a chain of their own from the
-  nearest trunk stage, which grows until the mean arrival at the top's
-  flip-flops reaches T. This is the delayed branch.
-* The builder balances gated branches against free ones coarsely, and along
-  the 300 um spine its leaves spread over about 90 ps. Each leaf net whose
-  earliest flip-flop is more than 40 ps ahead of the latest one gets a buffer
-  at its head, in rounds, unless that would make it the latest. The chain is
-  then built again, because the balance raises the mean.
+  whichever length lands nearer. After legalization the buffer next to the
+  pin takes the drive strength that lands the pin nearest B(p), since one
+  BUFx4 step is 15 to 20 ps.
+* The builder balances gated branches against free ones coarsely. Each leaf
+  net whose earliest flip-flop is more than 40 ps ahead of the latest one gets
+  a buffer at its head, in rounds, unless that would make it the latest. A
+  segment whose mean then lies more than 8 ps from T gets its chain built
+  again.
 
 A trunk stage adds about 32 ps, so the estimator's pin, about 290 um from the
 ``clk`` pin, sees about 190 ps from the trunk and one or two chain buffers,

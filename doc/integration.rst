@@ -3,83 +3,256 @@ Integration notes
 
 The interference group sounding engine (``igs_top``) is one hard macro of
 373.68 x 186.84 um in ASAP7, with two clocks, two asynchronous resets and four
-functional interfaces. This page lists what the chip has to provide and what
-it gets back. The behavior at the ports is defined in the "Interface" document.
-The figures come from top run 9, which is routed but not signed off (see the
-README), and every SRAM timing in them rests on typical-only views.
+functional interfaces. The behavior at the ports is defined in the
+"Interface" document. The figures here come from top run 9 with slice run 12
+and estimator run 9, each named where it is used. Top run 9 is routed but not
+signed off (see the README and `Open items`_), every SRAM timing in it rests
+on typical-only views, and the release run will refresh every figure.
 
 Clocks
 ------
 
-=========  ===========================  ======================================
-clock      frequency                    notes
-=========  ===========================  ======================================
-``clk``    1.0 GHz (func), 100 MHz      delivered early by T, see below
-           (scan shift)
-``pclk``   100 MHz                      APB only, asynchronous to ``clk``
-=========  ===========================  ======================================
+=========  ==================  ==================  ==============================
+clock      functional          scan shift          reaches
+=========  ==================  ==================  ==============================
+``clk``    1.0 GHz             100 MHz             everything but the APB bridge
+``pclk``   100 MHz             100 MHz             APB bridge and scan chain 12,
+                                                   asynchronous to ``clk``
+=========  ==================  ==================  ==============================
 
-Inside the block, every flip-flop and SRAM clock pin is balanced to one target
-arrival T after the ``clk`` pin, first set at 470 ps at SS. The port budgets
-below count from that mean arrival at the block's registers, not from the
-pin. The chip must therefore deliver ``clk`` to our pin early by T, so that our
-registers see the edge at the same time as the chip registers that drive and
-receive our ports. In other words, the chip's tree treats the block as one sink
-with an insertion delay of T. The final T, at SS and at FF, comes from the
-routed top's clock report: in top run 9 the mean arrival at the top's own
-registers is 502.2 ps at SS and 310.7 ps at FF, with every register of the
-block between 426.7 and 521.3 ps at SS. The method is in the
+Every flip-flop and SRAM clock pin in the block is balanced to one target
+arrival T after the ``clk`` pin, set at 470 ps at SS. The port budgets count
+from the mean clock arrival at the top's own registers, which hold the stream
+input registers, and not from the pin. The chip must therefore deliver
+``clk`` to our pin early by that mean arrival, so that our registers see the
+edge together with the chip registers that drive and receive our ports. In
+other words, the chip's tree should treat our ``clk`` pin as one sink whose
+insertion delay is the figure below at each corner. The same holds in scan
+shift.
+
+=========================================  ===============  ===============
+arrival after the ``clk`` pin              SS               FF
+=========================================  ===============  ===============
+top's own registers, mean (deliver early   502.2 ps         310.7 ps
+by this)
+estimator registers (report outputs),      472.5 ps         298.0 ps
+mean
+every register of the block                426.7 to         264.1 to
+                                           521.3 ps         339.1 ps
+skew across the block                      94.6 ps          75.1 ps
+=========================================  ===============  ===============
+
+These come from flat timing of top run 9 over both levels. The arrival at TT
+has not been measured. The method and the per-partition budgets are in the
 "Clock latency budget" document.
 
+If the chip delivers ``clk`` early by more than the mean arrival, by a margin
+E, the inputs lose E of their setup budget and the outputs lose E of their
+hold margin. A delivery later than the mean arrival costs the outputs setup
+and the inputs hold in the same way. For example, a delivery that matches
+the SS figure but stays 502 ps early at FF takes 191 ps from the hold margin
+of every output at FF.
+
 The APB budgets count from the mean arrival of ``pclk`` at the bridge
-registers in the same way. The bridge is small, and its clock arrival is short
-against the 4.0 ns budgets, so ``pclk`` needs no early delivery.
-
-Resets
-------
-
-``rst_n`` and ``presetn`` are active low and may be asserted and released at
-any time. Each is synchronized inside the block. The minimum lengths, with both
-clocks running, are 8 ``clk`` cycles (8 ns) for ``rst_n`` and 3 ``pclk`` cycles
-(30 ns) for ``presetn``. Either reset may be used alone.
-
-After ``rst_n`` rises the block clears its accumulate memories for 256 cycles
-and accepts nothing until that is done, which is between 258 and 272 ``clk``
-cycles after the release. APB transfers started in that time wait, so the
-first completed transfer shows that the core is ready. A core reset alone ends
-a pending APB transfer with ``apb_slverr``. An APB reset alone leaves the core,
-its windows and its report untouched.
+registers. That arrival is not in the run records yet. The bridge is small
+and the budgets are 4.0 ns, so ``pclk`` needs no early delivery.
 
 Port timing
 -----------
 
-All budgets are given in the functional mode and count from the mean clock
-arrival at the block's registers. The clock uncertainty is 30 ps for setup and
-10 ps for hold. The minimum delay is 0 ps on every port.
+Each budget is the time the chip may use outside the block, counted from the
+mean clock arrival above. The block uses the rest of the cycle less the
+uncertainty (30 ps for setup, 10 ps for hold). The minimum delay outside is
+0 ps on every port, so the chip needs no hold padding, apart from the open
+item on ``scan_in[10]``.
 
-=====================================  =====  =====  =====================
-ports                                  dir    clock  budget outside
-=====================================  =====  =====  =====================
-``ds_*`` (residual stream)             in     clk    450 ps input delay
-``mac_win_start``, ``mac_sym_count``   in     clk    550 ps input delay
-``rpt_valid``, ``rpt_data``,           out    clk    500 ps output delay
-``rpt_last``
-``rpt_ready``                          in     clk    500 ps input delay
-``apb_sel``, ``apb_enable``,           in     pclk   4.0 ns input delay
-``apb_write``, ``apb_addr``,
-``apb_wdata``
-``apb_rdata``, ``apb_ready``,          out    pclk   4.0 ns output delay
-``apb_slverr``
-=====================================  =====  =====  =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 8 8 20 18
+
+   * - ports
+     - dir
+     - clock
+     - mode
+     - outside (chip)
+     - inside
+   * - ``ds_*`` (residual stream)
+     - in
+     - clk
+     - func
+     - 450 ps
+     - 520 ps
+   * - ``mac_win_start``, ``mac_sym_count``
+     - in
+     - clk
+     - func
+     - 550 ps
+     - 420 ps
+   * - ``rpt_ready``
+     - in
+     - clk
+     - func
+     - 500 ps
+     - 470 ps
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_last``
+     - out
+     - clk
+     - func
+     - 500 ps
+     - 470 ps
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr``, ``apb_wdata``
+     - in
+     - pclk
+     - func
+     - 4.0 ns
+     - 5.97 ns
+   * - ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+     - out
+     - pclk
+     - func
+     - 4.0 ns
+     - 5.97 ns
+   * - ``scan_in[11:0]``
+     - in
+     - clk
+     - shift
+     - 450 ps
+     - 9.52 ns
+   * - ``scan_out[11:0]``
+     - out
+     - clk
+     - shift
+     - 500 ps
+     - 9.47 ns
+   * - ``scan_in[12]``, ``scan_out[12]``
+     - in, out
+     - pclk
+     - shift
+     - 450 ps, 500 ps
+     - 9.52 ns, 9.47 ns
 
 The stream input registers sit right at the west pins, and the report output
 registers at the east pins. ``rpt_ready`` is the one input that is not
 registered at the pin. It drives the enable of the report output register,
-because a registered ready would lose or repeat a beat. The sink must
-therefore drive ``rpt_ready`` within its 500 ps budget, best from a register.
+because a registered ready would lose or repeat a beat, so the sink should
+drive it from a register. In top run 9 every port budget is met at SS and
+FF, except hold on ``scan_in[10]``.
 
-Pins
+Resets
+------
+
+=============  =======  ==================  ======================================
+reset          domain   minimum length      after release
+=============  =======  ==================  ======================================
+``rst_n``      clk      8 ``clk`` cycles    banks cleared, core ready between the
+                        (8 ns)              258th and 272nd ``clk`` edge
+``presetn``    pclk     3 ``pclk`` cycles   the first transfer may take up to
+                        (30 ns)             three more wait states
+=============  =======  ==================  ======================================
+
+Both resets are active low and may be asserted and released at any time,
+with both clocks running. Each is synchronized inside the block, so the chip
+needs no release timing. The two may be released in either order or
+together, and either may be used alone. At power-on each must be applied
+once before its domain is used. APB transfers started while the core clears
+wait, so the first completed transfer after a core reset shows that the core
+is ready.
+
+A core reset alone loses the window and report in progress and ends a
+pending APB transfer with ``apb_slverr``, and such a transfer may or may not
+have taken effect. An APB reset alone abandons the transfer in progress and
+leaves the core, its windows and its report untouched. The full rules are in
+the "Interface" document, sections "Reset as seen at the ports" and "Resets
+during traffic".
+
+APB map
+-------
+
+The block decodes a 4 KB window on ``apb_addr[11:0]``, with 32-bit registers
+at word addresses. The control and status registers take 0x000 to 0x01C and
+the pattern registers 0x100 to 0x17C. Every other address, and every address
+with ``apb_addr[1:0]`` other than 0, ends with ``apb_slverr``. The port has no
+byte strobes or protection bits, and a transfer has three wait states after
+an idle cycle (four right behind another). ID reads 0x16570208, which is a
+quick check of the connection. The registers, their fields and the error
+cases are in the "Interface" document, sections "APB transfer" and
+"Registers".
+
+Scan
 ----
+
+The block has full scan in 13 chains, shifted at 100 MHz with ``scan_en`` = 1
+and both clocks at 10 ns. Each chain stays inside one partition or the top
+and never crosses clocks. The ports (``scan_en``, ``scan_in[12:0]``,
+``scan_out[12:0]``) are on the south edge. ``scan_en`` also drives the test
+enable of every clock gate. It must be held at 0 in functional operation, and
+it is timed over one 10 ns shift cycle, so it may change only while the
+clocks run at the shift rate or are stopped.
+
+==========  ==========================  =====  ========  ===========
+top chain   owner                       clock  length    run
+==========  ==========================  =====  ========  ===========
+0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 8
+1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 8
+8           estimator chain 0           clk    1,056     top run 8
+9           estimator chain 1           clk    1,055     top run 8
+10, 11      top                         clk    1,219     top run 9
+12          top (APB bridge)            pclk   75        top run 8
+==========  ==========================  =====  ========  ===========
+
+The lengths come from the scan shift simulation of the routed design, which
+passed through all 13 chains in top runs 8 and 9. Run 9 added eight
+registers to the top's two ``clk`` chains, which had 1,215 in run 8. The
+longest chain takes 1,219 shift cycles (12.2 us) to load.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with pins on M9. M8 and M9 carry
+only the power grid, in straps over the whole die. M7 straps take the supply
+down to the partitions' M6 straps, as described in the "Floorplan" document,
+section "Power grid".
+
+=====================================  ==========================  ====================
+figure                                 value                       run
+=====================================  ==========================  ====================
+static IR budget of the block, from    3% of the supply, 1.5% in   specification's
+its M9 pins                            the partitions and 1.5%     limit
+                                       in the top
+IR drop, slice                         0.51%                       partition run 12
+IR drop, estimator                     0.70%                       partition run 9
+IR drop, top                           not measured                top run 9
+power at TT, workload, each slice      27.5 mW                     partition run 12
+power at TT, workload, estimator       26.6 mW                     partition run 9
+power of the top's own logic           not measured                top run 9
+SRAM power taken for IR                43 mW for the 20 macros     estimate
+=====================================  ==========================  ====================
+
+The five partitions take 136.4 mW together. The top's power and IR analysis
+need a passing workload run on its final netlist, which is still open. The
+chip may spend on its own grid whatever its rail budget leaves beyond our 3%.
+Until the top's drop is measured it should plan on the full 3% inside the
+block.
+
+Routing layers
+--------------
+
+==========  ==================================================  ==============
+layer       use inside the block                                chip over it
+==========  ==================================================  ==============
+M1 to M6    partition and top signals, partition supply         none
+            straps, bands of M6 tracks left by the partitions
+            to the top
+M7          top signals and the straps that feed the            none
+            partitions
+M8, M9      power grid only, supply pins on M9                  none
+==========  ==================================================  ==============
+
+The block uses every metal layer of the ASAP7 stack, and its LEF abstract
+blocks M1 to M9, so the chip routes no signals over it.
+
+Pins and hand-off views
+-----------------------
 
 =========  ============================================================
 edge       ports
@@ -91,62 +264,74 @@ north      APB (``pclk``, ``presetn``, ``apb_*``)
 south      scan (``scan_en``, ``scan_in``, ``scan_out``)
 =========  ============================================================
 
-The demodulator should sit against the west edge, because the stream budget of
-450 ps assumes that it is adjacent. ``make handoff`` writes the pin order
-(``igs_top_pins.csv``: edge, position along it, port and layer) with the
-other hand-off views in ``build/handoff``: GDS, LEF abstract, Liberty at SS,
-TT and FF (each written in a session of its own, without driving cells on the
-ports), netlist, SPEF and SDC, and the same views of the two partitions.
+The demodulator should sit against the west edge, because the stream budget
+of 450 ps assumes that it is adjacent. ``make handoff`` writes the views to
+``build/handoff`` from a clean checkout: GDS, LEF abstract, Liberty at SS, TT
+and FF, the netlist with scan, SPEF per corner, SDC per mode (``func``,
+``shift``) and the pin order (edge, position, port and layer), with the same
+views of the two partitions. The SRAM models are the platform's fakeram views,
+with one timing view for every corner, so every timing figure that depends on
+them, in the Liberty views as well, is an estimate.
 
-Scan
-----
+Open items
+----------
 
-The block has full scan in 13 chains on ``scan_in[12:0]`` and
-``scan_out[12:0]``, shifted at 100 MHz with ``scan_en`` = 1 (both ``clk`` and
-``pclk`` at 10 ns). Chains 0 to 11 are on ``clk`` and chain 12 is on ``pclk``.
-Each chain stays inside one partition or the top, and never crosses clocks.
-``scan_en`` also opens every clock gate. It must be held at 0 in functional
-operation. The chain lengths are known after scan insertion and are handed over
-with the netlist.
+The block is not signed off. These items stand open, each with its figure.
 
-Power
------
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
 
-The block has one supply pair, VDD and VSS, with pins on M9. M8 and M9 carry
-only power inside the block. Static IR drop is budgeted at 1.5% of the supply
-in the partitions and 1.5% in the top, 3% in all from our M9 pins, and the
-chip's own grid must deliver the supply at those pins. For IR analysis the
-SRAMs are taken at 2.0 mW for each 256x64 and 3.5 mW for each 256x128, 43 mW
-for the 20 macros (an estimate). The power of the logic will come from the
-testbench's workload run.
+   * - item
+     - figure
+     - run
+   * - hold at a scan input
+     - -13.3 ps at FF (-6.5 ps at SS) from ``scan_in[10]`` to one
+       flip-flop. Until it is fixed, the chip's path to ``scan_in[10]`` must be
+       at least 13.3 ps slower than the 0 ps minimum.
+     - top run 9
+   * - flat timing over both levels
+     - setup -19.0 ps at SS (``u_slice_1`` to the top), hold -34.8 ps at SS
+       and -30.7 ps at FF
+     - top run 9, flat
+   * - top's registers against T
+     - 32.2 ps late (limit 25 ps)
+     - top run 9, flat
+   * - clock slew
+     - 73.4 ps at TT (limit 60 ps) on 2 of 2,517 clock pins
+     - top run 9
+   * - electrical
+     - ``scan_in[12]`` has no port buffer, and one net has 334 ps of slew
+       at SS (limit 320 ps)
+     - top run 9
+   * - routing and DRC
+     - markers in the spine that the router did not report, corner spacing
+       (3,927) and minimum area (18,999) in sign-off's routing check,
+       M2.S.6 (431), M3.S.6 (2,550), V1.M2.EN.2 (30,711) and V1.S.3 (9) in
+       the DRC deck
+     - top run 9
+   * - LVS
+     - three M2 shapes of the database missing from the GDS
+     - top run 9
+   * - final netlist simulation
+     - all twelve testbench runs fail on the final netlist, while the
+       synthesized netlist passes and the two are proved equal
+     - top runs 8 and 9
+   * - top power and IR drop
+     - not run, because they need the workload run on the final netlist
+     - top run 9
+   * - partition mutant bars
+     - 12 of 20 (slice) and 13 of 20 (estimator) control mutants caught,
+       bar 14
+     - partition runs 12 and 9
 
-Routing layers
---------------
+Known limitations
+-----------------
 
-Signals inside the block use M1 to M7. The partitions route M1 to M6, and the
-top routes over them on M7 and on bands of M6 tracks that the partitions leave
-free. The top's M7 also carries the supply straps that feed the partitions, and
-M8 and M9 carry nothing but the power grid. The block uses
-every metal layer of the ASAP7 stack, so the chip routes no signals over it.
-
-Hand-off views
---------------
-
-The Makefile builds every view from a clean checkout:
-
-==============  ==========================================================
-view            contents
-==============  ==========================================================
-GDS             full layout of the top with both partitions
-LEF             abstract with pins, M1 to M9 obstructions and supply pins
-Liberty         one file per corner (SS, FF, TT), each written in a
-                session with one corner and without a driving cell on the
-                clock port
-netlist         Verilog of the routed top and partitions, with scan
-SPEF            extracted parasitics per corner, top and partitions
-SDC             one file per mode (``func``, ``shift``)
-==============  ==========================================================
-
-The SRAM models are the platform's fakeram views, which have a single timing
-view for every corner. Every timing figure that depends on them, in the
-Liberty views as well, is an estimate.
+* Every SRAM timing rests on the fakeram views, which have one typical view
+  for all corners, so the slack and Liberty figures are estimates.
+* The shift mode was not timed flat over both levels. Each level's own
+  sign-off run times it.
+* A core reset loses the report beat shown at that moment and the rest of the
+  report, and a transfer pending across it may or may not have taken effect.
+* After a core reset the block accepts nothing for up to 272 ``clk`` cycles.

@@ -527,3 +527,147 @@ Port budgets count from the mean clock arrival at the block's registers, so the
 chip delivers ``clk`` to this block early by T. The method and the planned
 figures are in the "Clock latency budget" document, and the chip-level view in
 the "Integration notes".
+
+Verification
+------------
+
+The self-checking testbench of ``igs_top`` is written from this
+specification and the "Interface" document. It has twelve runs, chosen with
+``+test=``, and the sign-off bench check runs all twelve on the RTL. Nine of
+them play a case from ``tests/cases`` and compare every report beat and the
+registers with the reference model. The other three, ``apb_reset``,
+``core_reset`` and ``both_resets``, hold the reset tests below, together with
+the register map and the error responses.
+
+Reset tests
+~~~~~~~~~~~
+
+Every reset pulse in the testbench has the minimum length given under
+`Reset lengths`_, 8 ns for ``rst_n`` (8 ``clk`` cycles) and 30 ns for
+``presetn`` (3 ``pclk`` cycles). The bounds that the checks use (the
+258th to 272nd ``clk`` edge for the end of clearing, at most six wait states
+after an APB reset, ``apb_ready`` by the fifth ``pclk`` edge after ``rst_n``
+falls) are those of the "Interface" document, sections "Reset as seen at the
+ports" and "Resets during traffic".
+
+A transfer sweep moves the start of the reset through every ``clk`` cycle
+from the ``pclk`` cycle before the setup edge of a transfer to the second
+``pclk`` cycle after the transfer ends. With three wait states that is 70
+positions for one transfer, which covers every ``pclk`` cycle of the
+transfer and every ``clk`` cycle of its request, the core access and the
+acknowledge.
+
+The RTL runs do not start from random values. The sign-off bench check
+starts every variable at zero, since Verilator randomizes the start values
+only when asked at run time (``+verilator+rand+reset+2``). They come from
+sign-off's gate-level simulation, which runs all twelve runs on the
+synthesized and the final netlist from three random starts and from all
+ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - case
+     - run
+     - what it checks
+   * - core reset alone, mid-traffic
+     - ``core_reset``
+     - ``rst_n`` while the first window of the ``stalls`` case accumulates,
+       and again halfway through its report with random ``rpt_ready``
+       stalls. ``rpt_valid`` is low from the fourth ``clk`` edge after
+       ``rst_n`` falls until clearing has ended, no beat of the cut report
+       comes later, every register reads its reset value, a used subcarrier
+       ahead of the first ``ds_sos`` stays out of the window, and the case
+       then reports exactly as expected.
+   * - APB reset alone, mid-traffic
+     - ``apb_reset``
+     - ``presetn`` at random points of STATUS reads while the ``stalls`` case
+       streams and reports. Every beat and register is as expected, and the
+       first access after each reset reads ID with at most six wait states.
+   * - both resets, mid-traffic
+     - ``both_resets``
+     - Both resets at a random cycle of random stream, strobes,
+       ``rpt_ready`` stalls, register reads and pattern writes. An ID read
+       set up while the core still clears waits and completes, every
+       register reads its reset value, and the ``stalls`` case then runs as
+       expected.
+   * - access in the first cycle after a core reset
+     - ``core_reset``
+     - A CTRL read set up in the first ``pclk`` cycle after ``rst_n`` rises
+       ends with ``apb_slverr`` by the fifth ``pclk`` edge after ``rst_n``
+       fell, or waits for clearing and returns the reset value. Strobes from
+       the first ``clk`` cycle on are dropped and counted (the first may
+       meet the reset itself and go uncounted), and a stream with wrong
+       indexes during clearing counts nothing. A ``ds_sos`` on the 273rd
+       ``clk`` edge after ``rst_n`` rises, the first after clearing at the
+       ports, is taken, so the wrong index on the next subcarrier is counted
+       once (two phases of ``rst_n``).
+   * - access in the first cycle after an APB reset
+     - ``apb_reset``
+     - In every position of the APB reset sweep, a transfer to another
+       register is set up in the first, second or third ``pclk`` cycle after
+       ``presetn`` rises, in turn. It completes with the right data and at
+       most six wait states.
+   * - access in the first cycle after both resets
+     - ``both_resets``
+     - In every position of the sweep, a CTRL read set up in the first
+       ``pclk`` cycle after ``presetn`` rises returns 0. It completes no
+       earlier than the 258th ``clk`` edge after ``rst_n`` rises and no later
+       than eight ``pclk`` cycles after the 272nd. A ``ds_sos`` on the 273rd
+       edge is taken, as for the core reset.
+   * - core reset alone from a random start
+     - ``core_reset``
+     - At power-on ``presetn`` is applied first, and ``rst_n`` then acts
+       alone on a core that still holds its start values. The first STATUS
+       read that is served shows the idle engine, and every register reads
+       its reset value. Random start values come from gate-level simulation.
+   * - APB reset alone from a random start
+     - ``apb_reset``
+     - At power-on ``rst_n`` is applied first, and ``presetn`` then acts
+       alone on a bridge that still holds its start values, once the core is
+       out of reset. An ID read set up in the first ``pclk`` cycle after
+       ``presetn`` rises completes with at most six wait states, and every
+       register reads its reset value, so the bridge started no access of
+       its own. Random start values come from gate-level simulation.
+   * - both resets together from a random start
+     - every other run
+     - Both resets start together at time 0 and end at their minimum
+       lengths. Each run then checks its own outcome. Random start values
+       come from gate-level simulation.
+   * - core reset in each cycle of a transfer
+     - ``core_reset``
+     - The transfer sweep for a write and a read, and again for a write and
+       a read set up right behind another transfer (280 positions). Every
+       transfer completes. Unless it waited for clearing, ``apb_ready`` comes
+       no later than the fifth ``pclk`` edge after ``rst_n`` falls. A single
+       transfer whose request goes up while ``rst_n`` is low, or at most one
+       ``clk`` cycle before it falls, ends with ``apb_slverr``. A read returns the old value, or the
+       reset value if it waited. Afterwards the next access is served and the
+       register holds the outcome that the "Interface" document allows (a
+       write ended with ``apb_slverr`` may or may not have taken effect).
+   * - APB reset in each cycle of a transfer
+     - ``apb_reset``
+     - The transfer sweep for a write and a read (140 positions). A transfer
+       that completes before ``presetn`` falls ends without ``apb_slverr``
+       and with the right data, ``apb_ready`` is never high outside an access
+       phase from the second ``pclk`` edge after ``presetn`` falls, and the
+       next access is served. A completed write has taken effect, an
+       abandoned one may or may not have, and a read changes nothing.
+   * - both resets in each cycle of a transfer
+     - ``both_resets``
+     - The transfer sweep for a write and a read (140 positions). A transfer
+       that completes before the resets fall ends without ``apb_slverr`` and
+       with the right data, the next access waits for clearing, and CTRL and
+       the register of the transfer read their reset values.
+   * - the crossing alone, every 1 ns
+     - ``tests/top`` (APB test)
+     - The APB bridge and register file with stand-in partitions. A core
+       reset at 80 offsets of 1 ns across reads and writes, each followed by
+       a further reset and an access in the first ``pclk`` cycle after it,
+       an APB reset at 80 offsets across writes with an access right after
+       it, and both resets at 40 offsets across reads.
+   * - unknown start values
+     - ``tests/fourstate``
+     - Icarus from all registers unknown, both resets at their minimum
+       lengths: no control output is unknown after the resets.
