@@ -454,6 +454,83 @@ flip-flops. From an estimator request register updated at edge t0, the slice
 samples it at t0+1 and drives ``rd_data`` from t0+3, and the estimator samples
 ``rd_data`` at t0+4.
 
+Inputs a partition takes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition does not rely on the bin rule itself. Its accumulators take any
+sequence of in-window closes (``in_last`` or ``in_flush`` with ``in_win`` = 1)
+that keeps these rules, with the bins in any order:
+
+* at most one close in a cycle.
+* at most two distinct bins of one bank close within any eight consecutive
+  cycles.
+* when one bin closes twice within five cycles, no other bin of the same bank
+  closes in the five cycles after the later close.
+
+The bin rule keeps all three (specification, section "Accumulate pipeline").
+For example, bin 3 and then bin 5 may close four cycles apart, which the bin
+rule never does. Bin 5 then reads its word at edge 5, because the write of
+bin 3 holds the odd bank at edge 4. A close covers the used subcarriers
+(``in_valid`` = 1) since the previous close, one to eight of them. A last
+close includes the subcarrier of its own cycle and a flush does not. Closes
+with ``in_win`` = 0 update nothing and need not keep the rules.
+
+Let F be the rising edge on which the partition's pin register first samples
+``rst_n`` = 0, and R the edge on which it first samples 1 again. Inputs
+sampled on edges F+1 to R are ignored. The banks are then cleared, and the
+last clearing write lands on edge R+256, on which the estimator's
+``st_clear_done`` rises.
+On edges R+1 to R+255 a partition must sample no used subcarrier, close,
+request or ``win_start``. From edge R+256 on every input is taken.
+
+Readout and accumulation do not overlap at the partition pins either. A
+slice samples no in-window close on the edges from four before the first
+request of a readout up to its last request. The estimator samples none from
+four edges before the edge that samples ``win_start`` until ``st_readout``
+falls. ``win_bins`` (1 to 512) is read only with ``win_start``. A
+``win_start`` is taken when ``st_readout`` and ``st_report`` are both 0 after
+the edge that samples it, and is ignored otherwise.
+
+Outputs in every cycle
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition output counts in every cycle from edge F+1 of a reset on,
+whether or not it carries a transfer. The table gives its value outside
+transfers, and the few cycles in which it is not defined.
+
+=================  =============================================================
+output             value
+=================  =============================================================
+``rd_data``        The word of the last answer. It changes only on edge t+2 of
+(slice)            a request and holds until the next answer. From edge F+1
+                   until the first answer after the reset it is not defined,
+                   because the reset loads it from a bank that is not read.
+``rd_en``          1 for one cycle per request, only while ``st_readout`` is 1,
+                   and 0 otherwise. The requests of a readout go in the order
+                   bin 0 lane 0, bin 0 lane 1, bin 1 lane 0 and so on up to bin
+                   B-1 lane LANES-1, each exactly once.
+``rd_bin``,        Change only on an edge that raises ``rd_en``, so between
+``rd_lane``        requests and after the readout they hold the bin and lane of
+                   the last request. Not defined after a reset until its first
+                   request.
+``st_clear_done``  0 on edges F+1 to R+255, then 1 until the next reset.
+``st_readout``     Rises together with the first request, on the edge after
+                   the one that samples an accepted ``win_start``. Falls on the
+                   edge that writes the last result word, within the bounds of
+                   the specification, section "Window sequence".
+``st_report``      Rises on the edge on which ``st_readout`` falls and falls
+                   on the edge on which the last beat transfers. The two are
+                   never 1 together.
+``rpt_valid``      1 only while ``st_report`` is 1.
+``rpt_last``       0 whenever ``rpt_valid`` is 0.
+``rpt_data``       Not defined while ``rpt_valid`` is 0. It then shows an old
+                   entry of the beat buffer.
+``scan_out``       Not defined in functional mode.
+=================  =============================================================
+
+From edge F+1 until a ``win_start`` is taken after clearing, ``rd_en``,
+``st_readout``, ``st_report``, ``rpt_valid`` and ``rpt_last`` are 0.
+
 Scan chains
 ~~~~~~~~~~~
 

@@ -68,7 +68,15 @@ $(TOP_WORK)/place.png: $(TOP_RESULTS)/3_place.odb flow/igs_top/picture.tcl flow/
 	    -r flow/igs_top/picture.py
 	convert $(TOP_WORK)/place_full.png -colors 16 PNG8:$@
 
-picture-top: $(TOP_WORK)/place.png
+# Picture of the routed top, drawn by KLayout from the merged GDS, with the
+# SRAM outlines from their LEF since the kit has no layout for them
+SRAM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+$(TOP_WORK)/route.png: $(TOP_RESULTS)/6_final.gds flow/igs_top/layout_picture.py
+	klayout -b -rd gds_file=$< -rd "lef_files=$(SRAM_LEFS)" -rd png_file=$(TOP_WORK)/route_full.png \
+	    -rd picture_width=1600 -r flow/igs_top/layout_picture.py
+	convert $(TOP_WORK)/route_full.png -colors 32 PNG8:$@
+
+picture-top: $(TOP_WORK)/place.png $(TOP_WORK)/route.png
 
 # Sign-off lock and CI
 .PHONY: signoff-lock ci

@@ -239,71 +239,163 @@ tool's own mutant builds (``+signoff_mutant=N``). The slice bench catches all
 open residual sum on a flush), because its residuals were either full scale
 or very small. Drawing the values at every bit width fixed that.
 
-The bars are still not met. Every remaining survivor is listed below, with
-what it changes and why no input that the specification allows shows it at
-the partition's pins. The tool's proof settled none of them.
+The bars were still not met after these runs.
+
+Outputs in every cycle and free bin order
+-----------------------------------------
+
+A mutant that only loads a register early or reads a bank once more can show
+at the pins only where the pins are defined between transfers. We wrote down
+what every partition output carries outside its transfers and which inputs a
+partition takes ("Interface", section "Partition ports"), from the RTL as it
+stands, and the benches now check every output in every cycle:
+
+* slice ``rd_data`` holds the last answer until the next one (9,000 to
+  34,000 held cycles a run), and is not judged from a reset to its first
+  answer.
+* estimator ``rd_bin`` and ``rd_lane`` hold the last request, and the
+  requests of a readout come in order, each exactly once.
+* ``st_clear_done`` is 0 from the second edge of a reset to edge R+255 and 1
+  from R+256 on. ``st_readout`` rises with the first request on the edge after
+  ``win_start``, and ``st_report`` rises on the edge that ends RO_READ and
+  falls on the edge that takes the last beat.
+* ``rpt_last`` is 0 without ``rpt_valid``, and ``rpt_valid`` is 1 only in
+  RO_REPORT. A ``win_start`` that comes while RO_READ or RO_REPORT runs on is
+  ignored (160 to 1,100 a run).
+
+The stimulus grew in two ways. Every input is random while the pin register
+holds a reset, and the first close or request after a reset is sampled on
+edge R+256, the edge of the last clearing write. In every run one reset is
+followed there by a close of bin 511 in a window, so that the next readout has
+B = 512. The new ``+test=free`` run of each bench closes bins in any order
+under the close rule of the "Interface" document, in bursts over two even and
+two odd bins one to five cycles apart, and in scripts that close two bins of
+one bank four cycles apart (the later one then reads in the second slot) or
+put another bin of the bank between two closes of one bin. It also resets
+during clearing and at the start of RO_READ. Both benches check every
+in-window close against the rule, those of the bin rule included, and print
+how often each of these schedules occurred (the ``free`` runs give 37 to 73
+reads of the odd bank in its second slot, the other runs none).
+
+==================================  =========  =========  ====
+item                                before     after      bar
+==================================  =========  =========  ====
+``igs_slice`` mutants, all          27 of 30   28 of 30   26
+``igs_slice`` mutants, control      12 of 20   12 of 20   14
+``igs_est`` mutants, all            29 of 30   29 of 30   26
+``igs_est`` mutants, control        13 of 20   15 of 20   14
+``igs_slice`` lines, branches       98.8%,     98.8%,     90%
+                                    96.8%      98.4%
+``igs_est`` lines, branches         99.7%,     99.7%,     90%
+                                    99.5%      99.8%
+==================================  =========  =========  ====
+
+"Before" is the last sign-off of each partition (``build/signoff/``), whose
+coverage figures are the top-level bench's alone. "After" comes from
+``signoff run ... --only mutants`` and ``--only bench,coverage`` with their own
+folders under ``build/mutants-work/``::
+
+    OPEN  mutants      1 of 2 items passed, 360 s                      (igs_slice)
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent, 1 set aside)
+    FAIL  mutants      2 of 3 items passed, 394 s                      (igs_est)
+            fail pending/control: nothing fails under the pending row igs_est:mutants:control: remove the row
+            control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+    PASS  bench        15 of 15 items passed, 290 s                    (igs_slice)
+    PASS  coverage     3 of 3 items passed, 291 s
+            lines 98.788 % (at least 90), 163 of 165 covered; not rtl/igs_accum.v:103, rtl/igs_accum.v:104
+    PASS  bench        15 of 15 items passed, 415 s                    (igs_est)
+    PASS  coverage     3 of 3 items passed, 416 s
+    PASS  bench        16 of 16 items passed, 72 s                     (igs_top)
+
+The estimator's check now fails only because its pending row has nothing
+under it. The tool adds that at a release only the design's own bench
+counts, and by the top-level bench alone the control figures stay at 60% and
+65%. The new catches come from the partition benches alone, because the top
+can make neither a close on edge R+256 nor two bins of one bank four cycles
+apart.
+
+Mutants caught by the new checks:
 
 ======  ========================================  ==============================================
-config  place and change                          why the pins do not show it
+config  place and change                          caught by
 ======  ========================================  ==============================================
-slice   ``igs_slice.v:123``, ``rd_pending``       ``rd_data`` is loaded once more right after
-        reset to 1                                reset, before any request. The specification
-                                                  defines ``rd_data`` only as the word of a
-                                                  request.
-slice   ``igs_slice.v:80``, ``rd_en_q`` reset     The same, and the extra read in the first
-        to 1                                      cycle of clearing writes nothing.
-slice   ``igs_slice_lane.v:50``, enable of        The product registers also load in cycles
-        ``u_gate_partial`` (control and all)      without a used subcarrier. The next stage
-                                                  takes them only after a used one.
-slice   ``igs_slice_lane.v:171``, enable of       ``closed_i`` and ``closed_q`` also load
-        ``u_gate_closed``                         without a close. The add takes them on the
-                                                  edge after the close's own load, and a load
-                                                  on that edge comes too late to change them.
-slice   ``igs_accum.v:191``, ``load_early_sum``   ``early_sum`` loads without a close, or on
-        without ``ev_valid``, and                 every cycle. Its one use is on the next edge,
-        ``igs_clock_gate.v:9``, SE of             the same edge as any extra load.
-        ``u_gate_early_sum`` (all)
-slice   ``igs_accum.v:207``, ``read_sum``         ``read_sum`` also loads for a close at
-        loaded at distance 1                      distance 1, on the edge where the previous
-                                                  close takes it.
-slice   ``igs_accum.v:88``, ``need_read``         Extra reads in cycles without a close. Read
-        without ``ev_valid``                      data is taken only after a read that a close
-                                                  or a request asked for, and a slot B read
-                                                  needs a valid close.
-slice   ``igs_accum.v:178``, ``write_enable``     One more zero write to address 0 of both banks
-        held a cycle after clearing               after the last clearing write. Every word is
-                                                  zero then, so a request or a close after
-                                                  clearing reads zero either way.
-both    ``igs_accum.v:60``, ``write_zero`` in     A clearing or readout write counts as a close
-        ``stage4_valid`` (slice all, estimator    for the bypass, so a close of the same bin
-        control)                                  four or five cycles later would add a stale
-                                                  sum. Accumulation never meets readout or
-                                                  clearing ("Interface", section "Readout
-                                                  against accumulation"). In the estimator's
-                                                  mutant, real writes also leave the bypass, and
-                                                  the read then finds the new word in the bank.
-est     ``igs_accum.v:112``, ``slot_b_read_1``    The odd bank reads in every cycle and loses
-        inverted                                  its slot B read. Two different odd bins never
-                                                  close within five cycles, so that slot is
-                                                  never used.
-est     ``igs_accum.v:112``, ``power_req``        Extra reads of the odd power bank.
-        stuck at 1
-est     ``igs_est_report.v:87`` and ``:96``,      Extra reads of the other result bank, whose
-        result bank enables                       data is never selected.
-est     ``igs_est_readout.v:135`` and ``:148``,   The slice word also rotates in cycles with no
-        ``shift`` stuck at 1                      pattern valid, and a capture reloads it before
-                                                  the next pattern.
+est     ``igs_accum.v:112``, ``slot_b_read_1``    ``free``: two odd bins four cycles apart. The
+        inverted (control)                        later one loses its second-slot read and adds
+                                                  to an undefined word.
+est     ``igs_accum.v:60``, ``write_zero`` in     ``short`` and every other run: the close of bin
+        ``stage4_valid`` inverted (control)       511 on edge R+256 takes the last clearing write
+                                                  as an earlier close of its bin and adds the
+                                                  stale write data left from the reset. In
+                                                  ``free`` also another bin between two
+                                                  closes of one bin, where the mutant reads in a
+                                                  slot that a write holds.
+slice   ``igs_accum.v:60``, ``write_zero`` stuck  ``short``: the close of bin 511 on edge R+256,
+        at 0 in ``stage4_valid`` (all)            as above.
+======  ========================================  ==============================================
+
+Survivors
+---------
+
+We read the RTL at each survivor and, with the tool's mutant builds, ran the
+new benches against it. Each one below changes no partition output in any
+cycle in which the "Interface" document defines it, for any input that the
+document allows, so no further test at the pins can catch it.
+
+======  ========================================  ==============================================
+config  place and change                          why no check at the pins can catch it
+======  ========================================  ==============================================
+slice   ``igs_slice.v:123``, ``rd_pending``       ``rd_data`` loads once more on the first edge
+        reset to 1                                after the reset. From the reset to the first
+                                                  answer ``rd_data`` holds a word of a bank that
+                                                  was not read, which no specification can fix.
+slice   ``igs_slice.v:80``, ``rd_en_q`` reset     A bank read during the reset and one more load
+        to 1                                      of ``rd_data`` after it, in the same undefined
+                                                  interval. The read writes nothing.
+slice   ``igs_slice_lane.v:50``, enable of        The product registers load in every cycle. The
+        ``u_gate_partial`` (control and all)      next stage takes them only on the edge after a
+                                                  used subcarrier's own load, and three reset
+                                                  edges bring both designs to one state.
+slice   ``igs_slice_lane.v:171``, enable of       ``closed_i`` and ``closed_q`` load in every
+        ``u_gate_closed``                         window cycle. The add takes them on the edge
+                                                  after the close's own load, the earliest edge
+                                                  of any extra load.
+slice   ``igs_accum.v:191``, ``load_early_sum``   ``early_sum`` loads without a close. Its one use
+        without ``ev_valid``, and SE of           is on the next edge, the same edge as any
+        ``u_gate_early_sum`` (all)                extra load.
+slice   ``igs_accum.v:207``, ``read_sum``         ``read_sum`` also loads for a close at distance
+        loaded at distance 1                      1, on the edge on which the close before takes
+                                                  it. Only the close that loads it reads it.
+slice   ``igs_accum.v:88``, ``need_read``         Reads in cycles without a close. Read data is
+        without ``ev_valid``                      taken only in the cycle after a read that a
+                                                  close or a request made, and a second-slot flag
+                                                  without a close does nothing.
+slice   ``igs_accum.v:178``, ``write_enable``     One more zero write to address 0 after
+        held a cycle after clearing               clearing. Every word is zero then, and no write
+                                                  of a close can land before it. A request on
+                                                  edge R+256 reads address 0 instead of its bin,
+                                                  and both are zero.
+est     ``igs_est_report.v:87`` and ``:96``,      Extra reads of the other result bank. The beat
+        result bank enables                       buffer loads only from the bank of its own
+                                                  read.
+est     ``igs_est_readout.v:135`` and ``:148``,   The slice word also rotates in cycles without a
+        ``shift`` stuck at 1                      pattern. The result pipeline takes it only with
+                                                  a pattern valid, and a capture reloads it first.
+est     ``igs_accum.v:112``, ``power_req``        An even power request also reads the odd bank.
+        stuck at 1 in ``read_1``                  The word is taken from the bank that the
+                                                  request clears, and no close meets a readout.
 est     ``igs_est_power.v:157``, reset term of    The open sums get no clock in reset. After
         ``u_gate_sum`` (all)                      reset the bin starts empty, and its first
                                                   subcarrier restarts them.
 ======  ========================================  ==============================================
 
-The two mutants of ``write_zero`` become visible with a close of a bin one
-or two cycles after a request for the same bin. We left that case out,
-because the "Interface" document defines no outcome for readout and
-accumulation on one bank.
+The outputs between transfers are held registers in this RTL (``rd_data``
+and the report output register are clock-gated, and ``rpt_data`` shows an old
+buffer entry when no beat is valid), so an extra bank read never reaches a
+pin. The slice's control bar cannot be met with this draw by any test at its
+pins, since all eight survivors are of the kinds above.
 
-Both benches also pass in RTL from random register and memory contents
-(Verilator ``--x-initial unique``, three seeds). Not run: gate-level
-simulation of the two benches, coverage with them, and other mutant draws
-(``--seed``).
+Both benches pass in RTL from zero, all-ones and random register and memory
+contents, and also on the partitions' final netlists from all ones and three
+random starts (our own Verilator run on the netlists that sign-off
+flattened, since its gatesim check runs the top-level bench only). Not run:
+other mutant draws (``--seed``) and a full sign-off of either partition.

@@ -45,7 +45,7 @@ reason = "scan flip-flops are swapped in and stitched by the partition flow afte
 top = "est_tb"
 files = ["tests/extra/est_tb.sv"]
 inc = ["rtl"]
-plusargs = ["+test=windows +seed=1", "+test=short +seed=2", "+test=full +seed=3", "+test=windows +seed=4"]
+plusargs = ["+test=windows +seed=1", "+test=short +seed=2", "+test=full +seed=3", "+test=windows +seed=4", "+test=free +seed=5"]
 
 [[allow]]
 what = "unread_input"

@@ -37,9 +37,9 @@ reason = "scan flip-flops are swapped in and stitched by the partition flow afte
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# The slice at its own pins: runs of short symbols, readout, resets
+# The slice at its own pins: runs of short symbols, free bin order, readout, resets
 [[extra_bench]]
 top = "slice_tb"
 files = ["tests/extra/slice_tb.sv"]
 inc = ["rtl"]
-plusargs = ["+test=mixed +seed=1", "+test=short +seed=2", "+test=short +seed=3", "+test=full +seed=4"]
+plusargs = ["+test=mixed +seed=1", "+test=short +seed=2", "+test=short +seed=3", "+test=full +seed=4", "+test=free +seed=5"]
