@@ -1,6 +1,6 @@
 name,figure,value
 igs_est,bench_symbol_cycles,3840
-igs_est,bench_workload_end_ns,51984
+igs_est,bench_workload_end_ns,51994
 igs_est,cell_area_um2,2491.12
 igs_est,core_area_um2,13011.9
 igs_est,die_area_um2,13562
@@ -8,13 +8,13 @@ igs_est,excepted_endpoints,0
 igs_est,exceptions,2
 igs_est,hold_slack_ns,0.011694
 igs_est,period_ns,1
-igs_est,power_mw,26.5837
+igs_est,power_mw,26.5817
 igs_est,setup_slack_ns,0.045444
 igs_est,synth_cells,16642
-igs_est,timed_endpoints,9490
+igs_est,timed_endpoints,9507
 igs_est,wire_length_um,80998
 igs_slice,bench_symbol_cycles,3840
-igs_slice,bench_workload_end_ns,51984
+igs_slice,bench_workload_end_ns,51994
 igs_slice,cell_area_um2,2767.84
 igs_slice,core_area_um2,10361.1
 igs_slice,die_area_um2,10824.2
@@ -22,8 +22,8 @@ igs_slice,excepted_endpoints,0
 igs_slice,exceptions,2
 igs_slice,hold_slack_ns,0.006545
 igs_slice,period_ns,1
-igs_slice,power_mw,27.4592
+igs_slice,power_mw,27.4544
 igs_slice,setup_slack_ns,0.007674
 igs_slice,synth_cells,18749
-igs_slice,timed_endpoints,6974
+igs_slice,timed_endpoints,6993
 igs_slice,wire_length_um,99295
