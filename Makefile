@@ -160,7 +160,7 @@ include flow/top.mk
 # every level, and the project's own checks. Every part runs, and the target
 # fails at the end if any part failed.
 SIGNOFF_PARTS = signoff-slice signoff-est signoff-top check-partitions check-top flat-timing \
-	scan-shift fourstate
+	check-ir-sum scan-shift fourstate
 .PHONY: signoff fourstate
 
 fourstate:

@@ -160,3 +160,33 @@ figures come from the project's own flat timing over both levels
 (``make flat-timing``), on the netlists and parasitics that each level's
 sign-off run extracted, because the sign-off command counts only the top's
 own registers at the top level.
+
+Measured on the routed top
+--------------------------
+
+The figures below are from flat timing of top run 10 with slice run 12 and
+estimator run 9 at SS, in ps from the ``clk`` port. "Inside" is the mean
+arrival at the partition's sinks less the arrival at its pin, with each SRAM
+clock pin counted at its pin, since the fakeram views have no internal clock
+network. Hold is the worst over every path through the partition's pins at
+FF.
+
+=========  ======  ========  ==========  ===========  =======  ==========  ==========
+group      budget  pin       inside,     inside,      spread   hold into   hold out
+           B(p)    measured  planned     measured                (FF)        (FF)
+=========  ======  ========  ==========  ===========  =======  ==========  ==========
+u_est      215.3   238.2     254.7       235.7        37.1     +2.6        +76.6
+u_slice_0  238.8   231.3     231.2       223.1        43.2     +13.4       +110.7
+u_slice_1  238.8   251.8     231.2       218.4        43.4     +34.3       +75.9
+u_slice_2  238.8   231.3     231.2       223.0        43.2     +16.4       +112.4
+u_slice_3  238.8   251.7     231.2       218.4        43.4     +25.6       +79.6
+top        470.0   -         -           463.3 mean   69.4     -           -
+=========  ======  ========  ==========  ===========  =======  ==========  ==========
+
+Inside a partition the measured insertion is 8 to 19 ps shorter than I(p).
+A hierarchical pin has no timing vertex, so flat timing reads the pin's
+arrival at the first load inside the partition, and the partition's own clock
+input wire counts to the pin there and to the inside in I(p). The mean arrival of every group
+still lies within 25 ps of T (454.3 to 473.9 ps), the design's skew is
+69.4 ps at SS and 68.8 ps at FF against 100 ps, and the largest insertion is
+499.7 ps against 595 ps.

@@ -48,7 +48,8 @@ mutants and coverage run record), and the unit tests are those under
      - ``rpt_ready`` is the one unregistered partition input and drives the
        report register enable.
      - ``stalls`` run checking every beat once, estimator unit test with
-       four ready patterns, flat timing of the path (planned)
+       four ready patterns, flat timing of top run 10 (setup into the
+       estimator +98.2 ps at SS, hold +2.6 ps at FF)
    * - R4
      - A 255-symbol window needs 34 bits of signal power, 42 of residual
        power and 11 of count, 87 bits in a 64-bit word.
@@ -63,14 +64,17 @@ mutants and coverage run record), and the unit tests are those under
      - serious
      - One target arrival T for every sink, pin budget T minus the measured
        internal mean, spread 50 ps, top registers on a delayed branch.
-     - Clock report of the routed top, flat hold at FF (planned)
+     - Flat timing of top run 10: design skew 69.4 ps at SS, every group
+       within 25 ps of its budget, hold +2.6 ps at FF (top clock budget
+       record)
    * - R6
      - The estimator's west edge needs over 360 pins, the 14 um spine reaches
        about 250 pin slots.
      - moderate
      - Interface spread over about 60 um of the edge, read data above and
        below the spine on free M6 over slices 1 and 3.
-     - Pin placement and global route of the top without overflow (planned)
+     - Pin placement of the top, global route of top runs 9 and 10 without
+       overflow
    * - R7
      - Cover codes of one bit per symbol and eight full generators come to
        about 14,500 cells before the rest of the top.
@@ -109,7 +113,9 @@ mutants and coverage run record), and the unit tests are those under
      - minor
      - Every gate enable is forced on while its domain's reset is asserted.
      - Four-state reset simulation of the RTL (``tests/fourstate``),
-       gate-level simulation from random and all-ones starts (planned)
+       gate-level simulation of every level from three random starts and
+       all ones (sign-off gatesim of slice run 12, estimator run 9 and top
+       run 10)
    * - R12
      - An M6 strap wider than 0.032 um spans five to seven tracks, so it
        always covers a track of a one-in-three reservation.
@@ -117,7 +123,8 @@ mutants and coverage run record), and the unit tests are those under
      - Reservation made as bands of free M6 tracks between the straps, shown
        free in the abstracts.
      - Floorplan check of the placed partitions (37.5% and 38.0% of M6
-       left to the top), top global route (planned)
+       left to the top), global route of top runs 9 and 10 without
+       overflow, with the top's signal routes on the free bands
    * - S1
      - Zadoff-Chu phase taken modulo N is wrong for even lengths. With
        N = 3840, u = 7 and n = 33 the phase is off by pi.
@@ -152,11 +159,13 @@ mutants and coverage run record), and the unit tests are those under
        the chip delivers ``clk`` early by T. Stated in the constraints and
        the integration notes.
      - Early sign-off of each level's constraints (passes), port budgets in
-       the full sign-off timing run (planned)
+       the full sign-off timing runs of slice run 12, estimator run 9 and
+       top run 10 (sdc check passes)
    * - S6
      - The clock budget left out the SRAMs' internal clock latency.
      - minor
      - Each SRAM clock pin aims at T minus the macro's internal latency at
        each corner. The fakeram views have no internal clock network and
        their clock-to-output includes it, so the term is 0 for them.
-     - Clock report of the routed top (planned)
+     - Flat timing of top run 10, which counts every SRAM clock pin among
+       the sinks of its partition (top clock budget record)

@@ -4,8 +4,8 @@ Integration notes
 The interference group sounding engine (``igs_top``) is one hard macro of
 373.68 x 186.84 um in ASAP7, with two clocks, two asynchronous resets and four
 functional interfaces. The behavior at the ports is defined in the
-"Interface" document. The figures here come from top run 9 with slice run 12
-and estimator run 9, each named where it is used. Top run 9 is routed but not
+"Interface" document. The figures here come from top run 10 with slice run 12
+and estimator run 9, each named where it is used. Top run 10 is routed but not
 signed off (see the README and `Open items`_), every SRAM timing in it rests
 on typical-only views, and the release run will refresh every figure.
 
@@ -33,29 +33,29 @@ shift.
 =========================================  ===============  ===============
 arrival after the ``clk`` pin              SS               FF
 =========================================  ===============  ===============
-top's own registers, mean (deliver early   502.2 ps         310.7 ps
+top's own registers, mean (deliver early   463.3 ps         282.8 ps
 by this)
-estimator registers (report outputs),      472.5 ps         298.0 ps
+estimator registers (report outputs),      473.9 ps         305.1 ps
 mean
-every register of the block                426.7 to         264.1 to
-                                           521.3 ps         339.1 ps
-skew across the block                      94.6 ps          75.1 ps
+every register of the block                430.3 to         254.6 to
+                                           499.7 ps         323.4 ps
+skew across the block                      69.4 ps          68.8 ps
 =========================================  ===============  ===============
 
-These come from flat timing of top run 9 over both levels. The arrival at TT
-has not been measured. The method and the per-partition budgets are in the
-"Clock latency budget" document.
+These come from flat timing of top run 10 over both levels. At TT the top's
+sign-off run gives a mean arrival of 348.2 ps at its own registers. The method
+and the per-partition budgets are in the "Clock latency budget" document.
 
 If the chip delivers ``clk`` early by more than the mean arrival, by a margin
 E, the inputs lose E of their setup budget and the outputs lose E of their
 hold margin. A delivery later than the mean arrival costs the outputs setup
 and the inputs hold in the same way. For example, a delivery that matches
-the SS figure but stays 502 ps early at FF takes 191 ps from the hold margin
+the SS figure but stays 463 ps early at FF takes 181 ps from the hold margin
 of every output at FF.
 
 The APB budgets count from the mean arrival of ``pclk`` at the bridge
-registers. That arrival is not in the run records yet. The bridge is small
-and the budgets are 4.0 ns, so ``pclk`` needs no early delivery.
+registers, 67.5 ps at SS, 51.6 ps at TT and 42.5 ps at FF (top run 10). The
+budgets are 4.0 ns, so ``pclk`` needs no early delivery.
 
 Port timing
 -----------
@@ -63,8 +63,7 @@ Port timing
 Each budget is the time the chip may use outside the block, counted from the
 mean clock arrival above. The block uses the rest of the cycle less the
 uncertainty (30 ps for setup, 10 ps for hold). The minimum delay outside is
-0 ps on every port, so the chip needs no hold padding, apart from the open
-item on ``scan_in[10]``.
+0 ps on every port, so the chip needs no hold padding.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +134,8 @@ The stream input registers sit right at the west pins, and the report output
 registers at the east pins. ``rpt_ready`` is the one input that is not
 registered at the pin. It drives the enable of the report output register,
 because a registered ready would lose or repeat a beat, so the sink should
-drive it from a register. In top run 9 every port budget is met at SS and
-FF, except hold on ``scan_in[10]``.
+drive it from a register. In top run 10 every port budget is met at SS, TT
+and FF in both modes.
 
 Resets
 ------
@@ -192,17 +191,16 @@ clocks run at the shift rate or are stopped.
 ==========  ==========================  =====  ========  ===========
 top chain   owner                       clock  length    run
 ==========  ==========================  =====  ========  ===========
-0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 8
-1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 8
-8           estimator chain 0           clk    1,056     top run 8
-9           estimator chain 1           clk    1,055     top run 8
-10, 11      top                         clk    1,219     top run 9
-12          top (APB bridge)            pclk   75        top run 8
+0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 10
+1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 10
+8           estimator chain 0           clk    1,056     top run 10
+9           estimator chain 1           clk    1,055     top run 10
+10, 11      top                         clk    1,219     top run 10
+12          top (APB bridge)            pclk   75        top run 10
 ==========  ==========================  =====  ========  ===========
 
 The lengths come from the scan shift simulation of the routed design, which
-passed through all 13 chains in top runs 8 and 9. Run 9 added eight
-registers to the top's two ``clk`` chains, which had 1,215 in run 8. The
+passed through all 13 chains in top runs 8, 9 and 10 (5,856 bits in run 10). The
 longest chain takes 1,219 shift cycles (12.2 us) to load.
 
 Power
@@ -221,18 +219,17 @@ its M9 pins                            the partitions and 1.5%     limit
                                        in the top
 IR drop, slice                         0.51%                       partition run 12
 IR drop, estimator                     0.70%                       partition run 9
-IR drop, top                           not measured                top run 9
+IR drop, top                           4.35% VDD, 5.98% VSS        top run 10
 power at TT, workload, each slice      27.5 mW                     partition run 12
 power at TT, workload, estimator       26.6 mW                     partition run 9
-power of the top's own logic           not measured                top run 9
+power of the block at TT, workload     154.0 mW, of which the      top run 10
+                                       partitions take 136.4 mW
 SRAM power taken for IR                43 mW for the 20 macros     estimate
 =====================================  ==========================  ====================
 
-The five partitions take 136.4 mW together. The top's power and IR analysis
-need a passing workload run on its final netlist, which is still open. The
-chip may spend on its own grid whatever its rail budget leaves beyond our 3%.
-Until the top's drop is measured it should plan on the full 3% inside the
-block.
+The top's drop is over its 1.5% share (an open item below), and with the
+partitions' it comes to 4.86% on VDD and 6.68% on VSS. Until that is closed
+the chip should plan on up to 6.7% inside the block, not 3%.
 
 Routing layers
 --------------
@@ -265,11 +262,11 @@ south      scan (``scan_en``, ``scan_in``, ``scan_out``)
 =========  ============================================================
 
 The demodulator should sit against the west edge, because the stream budget
-of 450 ps assumes that it is adjacent. ``make handoff`` writes the views to
-``build/handoff`` from a clean checkout: GDS, LEF abstract, Liberty at SS, TT
-and FF, the netlist with scan, SPEF per corner, SDC per mode (``func``,
-``shift``) and the pin order (edge, position, port and layer), with the same
-views of the two partitions. The SRAM models are the platform's fakeram views,
+of 450 ps assumes that it is adjacent. ``make handoff`` writes the views of every
+level to ``build/handoff/LEVEL/`` from the sign-off runs: GDS, LEF abstract,
+Liberty at SS, TT and FF, the netlist with scan, SPEF per corner, SDC per mode
+(``func``, ``shift``) and the pin order (port, edge, order, layer and
+coordinates). ``make check-handoff`` reads each of them back. The SRAM models are the platform's fakeram views,
 with one timing view for every corner, so every timing figure that depends on
 them, in the Liberty views as well, is an estimate.
 
@@ -285,53 +282,19 @@ The block is not signed off. These items stand open, each with its figure.
    * - item
      - figure
      - run
-   * - hold at a scan input
-     - -13.3 ps at FF (-6.5 ps at SS) from ``scan_in[10]`` to one
-       flip-flop. Until it is fixed, the chip's path to ``scan_in[10]`` must be
-       at least 13.3 ps slower than the 0 ps minimum.
-     - top run 9
-   * - flat timing over both levels
-     - setup -19.0 ps at SS (``u_slice_1`` to the top), hold -34.8 ps at SS
-       and -30.7 ps at FF
-     - top run 9, flat
-   * - top's registers against T
-     - 32.2 ps late (limit 25 ps)
-     - top run 9, flat
-   * - clock slew
-     - 73.4 ps at TT (limit 60 ps) on 2 of 2,517 clock pins
-     - top run 9
-   * - electrical
-     - ``scan_in[12]`` has no port buffer, and one net has 334 ps of slew
-       at SS (limit 320 ps)
-     - top run 9
-   * - routing and DRC
-     - markers in the spine that the router did not report, corner spacing
-       (3,927) and minimum area (18,999) in sign-off's routing check,
-       M2.S.6 (431), M3.S.6 (2,550), V1.M2.EN.2 (30,711) and V1.S.3 (9) in
-       the DRC deck
-     - top run 9
-   * - LVS
-     - three M2 shapes of the database missing from the GDS
-     - top run 9
-   * - final netlist simulation
-     - all twelve testbench runs fail on the final netlist, while the
-       synthesized netlist passes and the two are proved equal
-     - top runs 8 and 9
-   * - top power and IR drop
-     - not run, because they need the workload run on the final netlist
-     - top run 9
-   * - partition mutant bars
-     - 12 of 20 (slice) and 13 of 20 (estimator) control mutants caught,
-       bar 14
-     - partition runs 12 and 9
+   * - static IR drop at the top
+     - 4.35% on VDD and 5.98% on VSS against 1.5%, and 6.68% for the design
+       against 3%
+     - top run 10
+   * - slice control mutants
+     - 12 of 20 caught, bar 14
+     - slice run 12
 
 Known limitations
 -----------------
 
 * Every SRAM timing rests on the fakeram views, which have one typical view
   for all corners, so the slack and Liberty figures are estimates.
-* The shift mode was not timed flat over both levels. Each level's own
-  sign-off run times it.
 * A core reset loses the report beat shown at that moment and the rest of the
   report, and a transfer pending across it may or may not have taken effect.
 * After a core reset the block accepts nothing for up to 272 ``clk`` cycles.

@@ -89,7 +89,7 @@ ci:
 
 # Sign-off of the top. Its levels check reads each partition's own run under
 # build/signoff, so the partitions are signed off first.
-.PHONY: signoff-top check-top flat-timing scan-shift
+.PHONY: signoff-top check-top flat-timing scan-shift check-ir-sum
 signoff-top: $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/igs_top.toml -j $(TOP_CORES)
 
@@ -123,6 +123,11 @@ flat-timing:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h -E '^(PASS|FAIL|Clock|  )' build/check/flat_*.log; exit $$status
+
+# Static IR drop of the design: the top's worst drop plus each partition's,
+# per rail, from the three sign-off runs
+check-ir-sum:
+	python3 scripts/check_ir_sum.py --runs build/signoff
 
 # Scan shift through all 13 chains of the routed design at once: the top's
 # own three and, by the top's wiring, chain c of slice k as chain 2k+c and the

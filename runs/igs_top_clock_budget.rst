@@ -3,53 +3,60 @@ Top clock budget and flat timing
 
 ``make flat-timing`` reads the final netlists of all three levels and the
 parasitics that each level's sign-off run extracted, links the top with all
-five partition copies, and times it in sta with the top's functional
-constraints, at SS and at FF. The figures below are for top run 9 (the top of
-record) with slice run 12 and estimator run 9, and run 8 is given for
-comparison. The budgets come from the partitions' measured insertions in the
-views (231.2 ps for the slice and 254.7 ps for the estimator at SS) and the
-target T = 470 ps.
+five partition copies, and times it in sta with the top's constraints, at SS
+and FF, in the functional and the shift mode. The figures below are for top
+run 10 (the top of record, commit 0e9a490 for its scripts) with slice run 12
+and estimator run 9 (``build/flat10/``), with run 9 for comparison. The
+budgets come from the partitions' measured insertions in the views (231.2 ps
+for the slice and 254.7 ps for the estimator at SS) and the target
+T = 470 ps.
 
-Clock at SS, top run 9
-----------------------
+Clock at SS, top run 10
+-----------------------
 
-From ``build/check/flat_slow_func.log``, arrivals from the ``clk`` port in
-ps, sinks being every flip-flop and SRAM clock pin on ``clk``::
+Arrivals from the ``clk`` port in ps, sinks being every flip-flop and SRAM
+clock pin on ``clk``::
 
-    Clock slow: 10803 sinks on clk, insertion 426.7 to 521.3 ps
+    Clock slow: 10803 sinks on clk, insertion 430.3 to 499.7 ps
       group       sinks      pin   budget     mean      min      max   spread
-      top          2440        -    470.0    502.2    483.9    521.3     37.3
-      u_est        2119    231.0    215.3    472.5    456.7    494.0     37.3
-      u_slice_0    1561    244.3    238.8    462.7    441.3    484.7     43.5
-      u_slice_1    1561    254.1    238.8    472.6    451.1    494.6     43.4
-      u_slice_2    1561    244.3    238.8    462.7    441.2    484.7     43.4
-      u_slice_3    1561    229.8    238.8    448.1    426.7    470.1     43.4
-    FAIL budget_top: slow: mean sink arrival 502.2 ps against a budget of 470.0 ps (+32.2), within 25 ps needed
-    PASS skew_design: slow: 94.6 ps between the earliest and latest sink on clk, limit 100 ps
-    PASS insertion: slow: largest 521.3 ps, limit 595 ps
+      top          2440        -    470.0    463.3    430.3    499.7     69.4
+      u_est        2119    238.2    215.3    473.9    458.1    495.2     37.1
+      u_slice_0    1561    231.3    238.8    454.4    433.2    476.4     43.2
+      u_slice_1    1561    251.8    238.8    470.2    448.8    492.2     43.4
+      u_slice_2    1561    231.3    238.8    454.3    433.1    476.3     43.2
+      u_slice_3    1561    251.7    238.8    470.1    448.6    492.1     43.4
+    PASS budget_top: slow: mean sink arrival 463.3 ps against a budget of 470.0 ps (-6.7), within 25 ps needed
+    PASS skew_design: slow: 69.4 ps between the earliest and latest sink on clk, limit 100 ps
+    PASS insertion: slow: largest 499.7 ps, limit 595 ps
 
-Every partition's clock pin lies within 25 ps of its budget (+15.7 ps for the
-estimator, +5.5, +15.3, +5.5 and -9.0 ps for the slices), and every group
-spreads over less than 44 ps against the 80 ps limit. The top's own
-registers sit 32.2 ps after T, because their register chain could not be
-made shorter than one buffer on the trunk stage it hangs on. That pushes the
-skew across the design to 94.6 ps, within the 100 ps limit but with little to
-spare. In run 8 the top's registers were 16.8 ps after T and the design's
-skew 74.2 ps.
+Every group lies within 25 ps of its budget: the top's registers at -6.7 ps
+(run 9: +32.2), the estimator's pin at +22.9 ps, and the slices at -7.5,
++13.0, -7.5 and +12.9 ps. The estimator is the nearest to its bound. Its tap
+was trimmed to +5.2 ps at the tree with placement parasitics, and the routed
+wire added the rest. The design's skew fell from 94.6 to 69.4 ps at SS,
+which leaves 30 ps against the 100 ps limit for a rebuild. Each partition
+spreads over 37 to 43 ps, and the top's own registers over 69.4 ps, all
+within 80 ps.
 
-Clock at FF, top run 9
-----------------------
+The top's registers now hang on six segment trees, one for each trunk
+stage, instead of one tree rooted in the middle of the spine. In run 9 the
+west-edge leaf of ``u_input`` hung at the end of a 62 ps level-one net, which
+put its flip-flops 60 ps after the rest and gave the hold miss on
+``scan_in[10]``.
+
+Clock at FF, top run 10
+-----------------------
 
 ::
 
-    Clock fast: 10803 sinks on clk, insertion 264.1 to 339.1 ps
-      top          2440        -        -    310.7    297.1    339.1     42.0
-      u_est        2119    148.9        -    298.0    286.3    316.5     30.2
-      u_slice_0    1561    144.9        -    279.2    264.7    297.1     32.4
-      u_slice_1    1561    158.5        -    292.7    278.3    310.7     32.4
-      u_slice_2    1561    144.9        -    279.1    264.7    297.0     32.4
-      u_slice_3    1561    144.3        -    278.5    264.1    296.4     32.4
-    PASS skew_design: fast: 75.1 ps between the earliest and latest sink on clk, limit 100 ps
+    Clock fast: 10803 sinks on clk, insertion 254.6 to 323.4 ps
+      top          2440        -        -    282.8    254.6    315.4     60.8
+      u_est        2119    158.0        -    305.1    293.5    323.4     29.9
+      u_slice_0    1561    135.5        -    271.6    257.2    289.5     32.4
+      u_slice_1    1561    160.7        -    295.0    280.5    312.9     32.4
+      u_slice_2    1561    135.5        -    271.6    257.1    289.5     32.4
+      u_slice_3    1561    160.7        -    294.9    280.5    312.8     32.4
+    PASS skew_design: fast: 68.8 ps between the earliest and latest sink on clk, limit 100 ps
 
 The budgets are set at SS, so FF is judged on skew and insertion only.
 
@@ -57,33 +64,49 @@ Slack
 -----
 
 ================  ===========  ===========  ===========  ===========
-check             run 9, SS    run 9, FF    run 8, SS    run 8, FF
+check             run 10, SS   run 10, FF   run 9, SS    run 9, FF
 ================  ===========  ===========  ===========  ===========
-setup, worst      -19.0 ps     not judged   -16.2 ps     not judged
-hold, worst       -34.8 ps     -30.7 ps     -0.2 ps      -30.2 ps
+setup, func       +1.1 ps      not judged   -19.0 ps     not judged
+hold, func        +31.7 ps     +2.6 ps      -34.8 ps     -30.7 ps
+setup, shift      +48.4 ps     not judged   not run      not run
+hold, shift       +31.7 ps     +2.6 ps      not run      not run
+scan inputs       0 untimed    0 untimed    not run      not run
 ================  ===========  ===========  ===========  ===========
 
-Boundary paths of run 9, worst slack over every path through each
-partition's pins, in ps:
+The worst setup path is inside the top (``g_gen[5].u_gen/step_count[1]`` to
+``angle_acc[22]``), and the worst hold path at FF is into the estimator
+(``u_est/u_report/read_slot[1]``, +2.6 ps). In run 9 both hold misses were
+top-level scan inputs into the late west-edge leaf, the worst
+``scan_in[10]`` to ``u_input/index_expected[2]/SI``: the capture clock came
+at 342.4 ps at FF against a data arrival of 321.8 ps.
+
+Boundary paths of run 10 in the functional mode, worst slack over every path
+through each partition's pins, in ps (the shift mode gives the same hold
+figures, and setup over the 10 ns shift cycle of 8,325 ps or more):
 
 =========  ============  ============  =============  =============  ===========  ===========
 partition  setup into    setup out of  hold into, SS  hold out, SS   hold into,   hold out,
            (SS)          (SS)                                        FF           FF
 =========  ============  ============  =============  =============  ===========  ===========
-u_est      +116.9        +89.6         +43.5          +133.1         +2.5         +65.7
-u_slice_0  +189.9        +87.2         +79.7          +229.6         +43.8        +117.4
-u_slice_1  +69.6         -19.0         +73.2          +198.0         +31.2        +79.5
-u_slice_2  +224.3        +92.8         +77.1          +237.8         +41.4        +125.2
-u_slice_3  +98.9         +6.2          +96.0          +171.4         +42.0        +65.7
+u_est      +98.2         +68.0         +59.1          +143.5         +2.6         +76.6
+u_slice_0  +212.5        +80.0         +45.9          +229.7         +13.4        +110.7
+u_slice_1  +27.4         +8.2          +80.6          +194.1         +34.3        +75.9
+u_slice_2  +220.7        +94.2         +57.8          +222.8         +16.4        +112.4
+u_slice_3  +128.2        +42.1         +75.0          +200.9         +25.6        +79.6
 =========  ============  ============  =============  =============  ===========  ===========
 
-The one boundary miss is setup out of ``u_slice_1`` (-19.0 ps), and it is the
-design's worst setup path. In run 8 every boundary met setup, and hold into
-the estimator at FF missed by 0.7 ps. The shift mode was not run flat: with
-``scan_en`` held at 1, OpenSTA passes no edge through a clock gate, so only
-the ungated registers would be timed. Each level's own sign-off run times
-the shift mode.
+Hold into the estimator at FF (+2.6 ps) and setup out of ``u_slice_1``
+(+8.2 ps) are the boundaries with the least margin. Both follow the pin
+arrivals above: the estimator's pin is late by 22.9 ps against its budget,
+which eats into hold from the top, and ``u_slice_1``'s is late by 13.0 ps,
+which eats into setup from it to the top.
+
+The sta log lists 854 drivers without parasitics. They are the tree
+builder's dummy clock loads inside the partitions, whose outputs drive no
+net, and the unread ports (``apb_enable``, ``apb_wdata[31:23]``).
 
 The script fails when a file is missing (``FAIL flat_timing:
-/tmp/nonexistent/igs_slice/layout/final.v is missing``) and on every miss
-above.
+/tmp/nonexistent/igs_slice/layout/final.v is missing``), on every miss above,
+and when a scan input has no timed path in the mode under test (1,333 of the
+slice's 1,553 with the shift-mode constraints of commit 58b959b, see the
+shift-mode record).
