@@ -55,6 +55,9 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 9    igs_top  placement     -2.3      -10.0     not run   not run   0        -           -
 9    igs_top  clock tree    -11.5     -102.7    +14.8     not run   not run  -           -
 9    igs_top  final         met       0         -13.3     0         fail     4,868       39,704
+10   igs_top  placement     -3.4      -26.5     not run   not run   0        -           -
+10   igs_top  clock tree    -11.1     -46.7     +14.8     not run   not run  -           -
+10   igs_top  final         +1.1      0         +6.7      0         pass     4,805       39,495
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
@@ -76,6 +79,14 @@ Records:
 * Top, runs 1 to 6: synthesis, floorplan and placement
 * Top, runs 7 to 9: clock tree, routing, ECO and sign-off; the clock budget
   and flat timing of run 8
+* Top, run 10: segment trees, the ECO in its own session and the scan input
+  buffers, with its sign-off (``igs_top_run10.rst``); the design-rule markers
+  of runs 8 and 9 (``igs_top_drc.rst``); the final-netlist bench
+  (``igs_top_gatesim.rst``); flat timing and the clock budget
+  (``igs_top_clock_budget.rst``)
+* Every level: shift-mode timing of the gated scan flip-flops
+  (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
+  cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)
 
 The placed partitions of run 5:
 

@@ -1,10 +1,14 @@
 include = "signoff/igs_top.limits.toml"
 design = "design.json"
 
+# The flow's results of the top; another run is judged with -D top=FOLDER
+[vars]
+top = "build/flow/igs_top"
+
 [files]
-synth = "build/flow/igs_top/results/asap7/igs_top/base/1_2_yosys.v"
-odb = "build/flow/igs_top/results/asap7/igs_top/base/6_final.odb"
-gds = "build/flow/igs_top/results/asap7/igs_top/base/6_final.gds"
+synth = "$top/results/asap7/igs_top/base/1_2_yosys.v"
+odb = "$top/results/asap7/igs_top/base/6_final.odb"
+gds = "$top/results/asap7/igs_top/base/6_final.gds"
 
 # SRAMs inside the partitions, for simulation of the RTL
 [[macro]]
