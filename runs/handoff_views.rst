@@ -3,12 +3,15 @@ Hand-off views
 
 ``make handoff`` writes the views of both partitions and of the top into
 ``build/handoff``, one folder per level. They come from the routed databases
-of record (slice run 12, estimator run 9, top run 9) and from the final
+of record (slice run 12, estimator run 9, top run 10) and from the final
 netlists and parasitics of each level's own ``signoff run``. No layout is
 rebuilt. The target names those inputs by absolute path, which no rule
 matches, so ``make -n handoff`` lists only the view sessions, and a missing
-input stops it with "No rule to make target". All three levels took 7 min 45 s
-with ``TOP_CORES=2``.
+input stops it with "No rule to make target". All three levels took 5 min 16 s
+with ``TOP_CORES=3``, and ``make check-handoff`` 3 min 17 s
+(``check_handoff: 63 passed, 0 failed``; ``check_handoff --bad: 9 of 9
+spoiled inputs caught``). The figures below were first taken on top run 9
+and are the same in kind for run 10.
 
 =========  ===========================  ===============================================
 view       file in ``LEVEL/``           written from
