@@ -41,25 +41,21 @@ view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
 
-# Routing layers from the bottom up, then the outlines on top
-# The supply layers above M4 would hide the logic and are left out.
-styles = [("M1", 19, 0xb8b8b8), ("M2", 20, 0x7fa6e0), ("M3", 30, 0x78c48a), ("M4", 40, 0xe8b060)]
-for name, number, color in styles:
-    properties = pya.LayerPropertiesNode()
-    properties.source = "%d/0" % number
-    properties.name = name
-    properties.frame_color = color
-    properties.fill_color = color
-    properties.dither_pattern = 0
-    properties.width = 0
-    view.insert_layer(view.end_layers(), properties)
-for number, frame, fill, pattern in ((1001, 0x604000, 0xf0d070, 0), (1000, 0x000000, 0xffffff, 1)):
+# Routing layers from the bottom up, then the SRAMs and the partition
+# outlines on top. The supply layers above M4 would hide the logic and are
+# left out.
+styles = [
+    (19, 0xb8b8b8, 0xb8b8b8, 0, 0), (20, 0x7fa6e0, 0x7fa6e0, 0, 0),
+    (30, 0x78c48a, 0x78c48a, 0, 0), (40, 0xe8b060, 0xe8b060, 0, 0),
+    (1001, 0x604000, 0xf0d070, 0, 2), (1000, 0x000000, 0xffffff, 1, 2),
+]
+for number, frame, fill, pattern, width in styles:
     properties = pya.LayerPropertiesNode()
     properties.source = "%d/0" % number
     properties.frame_color = frame
     properties.fill_color = fill
     properties.dither_pattern = pattern
-    properties.width = 2
+    properties.width = width
     view.insert_layer(view.end_layers(), properties)
 
 die = top.bbox()
