@@ -10,7 +10,7 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,outline.tcl pins.tcl floorplan_pos
 	scan_swap.tcl macro_place.tcl pdn.tcl m6_bands.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_report.tcl)
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl leaf_centering.tcl)
-VIEW_SCRIPTS = $(addprefix flow/scripts/,views.tcl abstract.tcl)
+VIEW_SCRIPTS = $(addprefix flow/scripts/,views.tcl abstract.tcl timing_model.tcl)
 CHECK_SCRIPTS = $(addprefix scripts/,check_floorplan.tcl check_hold_buffers.tcl check_slvt.tcl \
 	check_clock_tree.tcl)
 

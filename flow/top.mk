@@ -152,7 +152,8 @@ scan-shift: $(TOP_RESULTS)/6_final.gds
 # A missing one stops it with "No rule to make target".
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff-work
-HANDOFF_SCRIPTS = $(addprefix flow/scripts/,handoff_liberty.tcl handoff_sdc.tcl handoff_layout.tcl abstract.tcl)
+HANDOFF_SCRIPTS = $(addprefix flow/scripts/,handoff_liberty.tcl handoff_sdc.tcl handoff_layout.tcl abstract.tcl \
+	timing_model.tcl)
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # The GDS keeps the kit's layers only. KLayout writes the top's placement
 # blockages over the partitions on a layer of its own (31/0), which no mask

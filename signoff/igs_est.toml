@@ -44,7 +44,7 @@ reason = "scan flip-flops are swapped in and stitched by the partition flow afte
 [[extra_bench]]
 top = "est_tb"
 files = ["tests/extra/est_tb.sv"]
-inc = ["rtl"]
+inc = ["rtl", "tests/extra"]
 plusargs = ["+test=windows +seed=1", "+test=short +seed=2", "+test=full +seed=3", "+test=windows +seed=4", "+test=free +seed=5"]
 
 [[allow]]

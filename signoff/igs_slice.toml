@@ -41,5 +41,5 @@ model = ["tb/models/fakeram_256x128.v"]
 [[extra_bench]]
 top = "slice_tb"
 files = ["tests/extra/slice_tb.sv"]
-inc = ["rtl"]
+inc = ["rtl", "tests/extra"]
 plusargs = ["+test=mixed +seed=1", "+test=short +seed=2", "+test=short +seed=3", "+test=full +seed=4", "+test=free +seed=5"]

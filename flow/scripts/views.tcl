@@ -32,18 +32,8 @@ read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 
 set view $folder/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner -cell_name $level $view
-
-# A view without register arcs would time nothing across the boundary
-set source [open $view]
-set model [read $source]
-close $source
-set setup_arcs [regexp -all {timing_type : setup_rising} $model]
-set output_arcs [regexp -all {timing_type : rising_edge} $model]
-if {!$setup_arcs || !$output_arcs} {
-    file rename -force $view $view.bad
-    utl::error FLW 761 "$view has $setup_arcs setup and $output_arcs clock-to-output arcs"
-}
+source flow/scripts/timing_model.tcl
+lassign [write_checked_model $level $corner $view 761] setup_arcs output_arcs
 utl::info FLW 762 "Timing view $view: $setup_arcs setup and $output_arcs clock-to-output arcs"
 
 # Mean internal insertion
