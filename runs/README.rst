@@ -58,6 +58,7 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 10   igs_top  placement     -3.4      -26.5     not run   not run   0        -           -
 10   igs_top  clock tree    -11.1     -46.7     +14.8     not run   not run  -           -
 10   igs_top  final         +1.1      0         +6.7      0         pass     4,805       39,495
+11   igs_top  final         +1.3      0         +6.4      0         not run  4,742       39,366
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
@@ -84,6 +85,7 @@ Records:
   of runs 8 and 9 (``igs_top_drc.rst``); the final-netlist bench
   (``igs_top_gatesim.rst``); flat timing and the clock budget
   (``igs_top_clock_budget.rst``)
+* Top, run 11: the top's power grid (``igs_top_run11.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)

@@ -63,7 +63,10 @@ export MACRO_PLACEMENT_TCL = $(TOP_DIR)/partitions.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/blockages.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# Rows stop one row further from the partitions than their halo. On the
+# halo edge itself the spine's outer VSS rails had no via to the M5 straps,
+# which gave 42 mV of drop (top run 10).
+export MACRO_ROWS_HALO_Y = 1.35
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2

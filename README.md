@@ -20,6 +20,9 @@ There are 20 SRAM macros.
 its mutant control bar alone (12 of 20 against 14). The top of record, run
 10, passes every check but two: static IR drop (4.35% on VDD and 5.98% on
 VSS against 1.5% a level) and the levels check, which waits on the slice.
+Top run 11, with the grid fixes now committed, brings the top's drop to 2.42%
+and 2.10% (the design's sum within 3%), but not yet to 1.5%, and has only a
+partial sign-off.
 Flat timing over both levels is clean at SS and FF in both modes. The RTL is
 frozen (commit `69d4282`) and the outline is fixed. `signoff/pending` lists
 every open item with its figure. A clean `make signoff` and the release run
@@ -50,7 +53,7 @@ they are estimates.
 | utilization | 54% slice, 52% estimator | 54.27% and 52.14% on the routed layouts | slice 12, estimator 9 |
 | plain top channels | <= 12 um | 9.312 um | top 10 |
 | M6 left to the top over partitions | >= 1/3 of tracks | 38.6% slice, 38.0% estimator | slice 12, estimator 9 |
-| static IR drop | <= 3% (1.5% per level) | slice 0.51%, estimator 0.70%; top **4.35% VDD, 5.98% VSS**; design sum **6.68%** (`scripts/check_ir_sum.py`) | slice 12, estimator 9, top 10 |
+| static IR drop | <= 3% (1.5% per level) | slice 0.51%, estimator 0.70%; top **2.42% VDD, 2.10% VSS** (run 10: 4.35%, 5.98%); design sum 2.92% VDD, 2.80% VSS (`scripts/check_ir_sum.py`) | slice 12, estimator 9, top 11 (partial sign-off) |
 | throughput | <= 3,840 cycles a 3,840-subcarrier symbol | 3,840 (`FIGURE symbol_cycles`) | bench, workload run |
 | latency port to accumulator write | <= 9 cycles | 8 cycles (edge 1 to edge 8) | `tests/accum` checks the write at edge 8 |
 | size | about 110,000 cells, 20 SRAMs | 122,486 at synthesis (4 x 18,749 slice, 16,642 estimator, 30,848 top); sign-off's size check passes at every level; 20 SRAMs | top 10 |
@@ -77,11 +80,13 @@ Shift-mode timing now covers every scan flip-flop at every level and flat.
 
 Open, each in `signoff/pending` with its figure:
 
-* Static IR drop at the top. The top grid's edge rails in the spine had no
-  vias to M5, which gives 42 mV on VSS at the spine's south row, and the
-  partitions draw their current through the top's M7 and M8 straps at
-  21.6 um pitch (20 to 30 mV). A run with the spine rows kept off the edge
-  rails and the top's M7 to M9 straps at half the pitch is the next attempt.
+* Static IR drop at the top, 2.42% on VDD and 2.10% on VSS in run 11
+  against 1.5%. Run 11 connected the spine's edge rails (42 mV in run 10)
+  and halved the pitch of the top's M7 to M9 straps. The worst points are now
+  where the slices' current meets the top's M7 straps
+  (`runs/igs_top_run11.rst`).
+* Flat setup of run 11, -7.5 ps on ``scan_out[3]`` in the functional mode
+  (run 10 is clean).
 * The slice's control mutants (12 of 20 against 14). Its eight survivors
   change no pin for any allowed input, or change `rd_data` only between a
   reset and its first answer, where the specification leaves it undefined
