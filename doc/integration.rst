@@ -219,7 +219,7 @@ its M9 pins                            the partitions and 1.5%     limit
                                        in the top
 IR drop, slice                         0.51%                       partition run 12
 IR drop, estimator                     0.70%                       partition run 9
-IR drop, top                           4.35% VDD, 5.98% VSS        top run 10
+IR drop, top                           2.42% VDD, 2.10% VSS        top run 11
 power at TT, workload, each slice      27.5 mW                     partition run 12
 power at TT, workload, estimator       26.6 mW                     partition run 9
 power of the block at TT, workload     154.0 mW, of which the      top run 10
@@ -228,8 +228,8 @@ SRAM power taken for IR                43 mW for the 20 macros     estimate
 =====================================  ==========================  ====================
 
 The top's drop is over its 1.5% share (an open item below), and with the
-partitions' it comes to 4.86% on VDD and 6.68% on VSS. Until that is closed
-the chip should plan on up to 6.7% inside the block, not 3%.
+partitions' it comes to 2.92% on VDD and 2.80% on VSS, within the block's 3%
+(top run 11; run 10 had 4.86% and 6.68%).
 
 Routing layers
 --------------
@@ -283,9 +283,9 @@ The block is not signed off. These items stand open, each with its figure.
      - figure
      - run
    * - static IR drop at the top
-     - 4.35% on VDD and 5.98% on VSS against 1.5%, and 6.68% for the design
+     - 2.42% on VDD and 2.10% on VSS against 1.5%, and 2.92% for the design
        against 3%
-     - top run 10
+     - top run 11
    * - slice control mutants
      - 12 of 20 caught, bar 14
      - slice run 12
