@@ -100,8 +100,13 @@ export IGS_CLOCK_TARGET = 470
 # Spread of the top's own flip-flops that the leaf balance aims at, in ps
 export IGS_CLOCK_SPREAD = 40
 export HOLD_SLACK_MARGIN = 15
+# Flat timing read a boundary path out of a slice 9 ps worse than the top's
+# timing through the slice's view (top run 11, scan_out[3]), so the top's
+# setup repair and ECO close to this margin, in ps.
+export SETUP_SLACK_MARGIN = 15
 
 # Final report, with the timing ECO on the routed database ahead of it
-# (eco.tcl). The ECO may raise SLVT to this share of the cells, in %.
+# (eco.tcl). The ECO may raise SLVT to this share of the cells, in %, and
+# works on every path within the setup margin.
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_pre.tcl
 export IGS_ECO_SLVT_SHARE = 30

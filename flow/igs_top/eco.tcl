@@ -1,5 +1,6 @@
 # Timing ECO on the routed database
-# Cells on setup paths that still miss after routing move to their SLVT twin.
+# Cells on setup paths that still miss the setup margin after routing move to
+# their SLVT twin.
 # The twin has the same footprint and pins, so no wire changes and the
 # database needs only a new GDS. A round that makes hold at FF worse than it
 # was (or negative) is undone, and SLVT stays under the specification's 32% of
@@ -38,6 +39,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
 }
 set slvt_cap [expr {$::env(IGS_ECO_SLVT_SHARE) / 100.0}]
+set setup_margin $::env(SETUP_SLACK_MARGIN)
 
 proc eco_cell_counts {} {
     set cells 0
@@ -62,7 +64,7 @@ utl::info FLW 791 [format "ECO: setup %.1f ps, hold %.1f ps before" [eco_slack m
 set swapped_total 0
 set kept {}
 for {set round 1} {$round <= 8} {incr round} {
-    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 400 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 400 -endpoint_path_count 1]
     if {![llength $paths]} break
 
     # Data path cells of every failing path, clock tree cells left out
