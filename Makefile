@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 7
+SIGNOFF_JOBS ?= $(NUM_CORES)
 TOP_VIEWS = build/top-views
 SHELL := /bin/bash
 
@@ -145,10 +146,10 @@ check-partitions: check-slice check-est
 # Sign-off of each partition, in the folder where the top's levels check
 # looks for it
 signoff-slice: $(igs_slice_RESULTS)/6_final.gds
-	signoff run signoff/igs_slice.toml -j $(NUM_CORES)
+	signoff run signoff/igs_slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-est: $(igs_est_RESULTS)/6_final.gds
-	signoff run signoff/igs_est.toml -j $(NUM_CORES)
+	signoff run signoff/igs_est.toml -j $(SIGNOFF_JOBS)
 
 pictures: build/flow/igs_slice/place.png build/flow/igs_est/place.png \
 	build/flow/igs_slice/route.png build/flow/igs_est/route.png
@@ -157,10 +158,13 @@ pictures: build/flow/igs_slice/place.png build/flow/igs_est/place.png \
 include flow/top.mk
 
 # Full sign-off from a clean checkout: every level to GDS, the command at
-# every level, and the project's own checks. Every part runs, and the target
+# every level, and the project's own checks. It runs in four phases, with the
+# parts of a phase side by side on the cores: the two partition flows (seven
+# threads each), the partitions' sign-off (four jobs each) beside the top's
+# flow (seven threads), the top's sign-off, whose levels check reads the
+# partitions' runs, and the project's checks. Every part runs, and the target
 # fails at the end if any part failed.
-SIGNOFF_PARTS = signoff-slice signoff-est signoff-top check-partitions check-top flat-timing \
-	check-ir-sum scan-shift fourstate
+SIGNOFF_CHECKS = check-partitions check-top flat-timing check-ir-sum scan-shift fourstate
 .PHONY: signoff fourstate
 
 fourstate:
@@ -168,7 +172,10 @@ fourstate:
 
 signoff:
 	status=0; \
-	for part in $(SIGNOFF_PARTS); do \
+	$(MAKE) --no-print-directory -k -j 2 views-slice views-est || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 SIGNOFF_JOBS=4 signoff-slice signoff-est finish-top || status=1; \
+	$(MAKE) --no-print-directory TOP_SIGNOFF_JOBS=14 signoff-top || status=1; \
+	for part in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$part || { status=1; echo "make signoff: $$part failed"; }; \
 	done; \
 	exit $$status

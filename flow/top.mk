@@ -5,6 +5,7 @@ TOP_WORK = build/flow/igs_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/igs_top/base
 TOP_VIEWS = build/top-views
 TOP_CORES ?= 7
+TOP_SIGNOFF_JOBS ?= $(TOP_CORES)
 TOP_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/igs_top/config.mk WORK_HOME=$(TOP_WORK)
 
@@ -91,7 +92,7 @@ ci:
 # build/signoff, so the partitions are signed off first.
 .PHONY: signoff-top check-top flat-timing scan-shift check-ir-sum
 signoff-top: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/igs_top.toml -j $(TOP_CORES)
+	signoff run signoff/igs_top.toml -j $(TOP_SIGNOFF_JOBS)
 
 # Project checks of the routed top, one line each
 build/check/igs_top_final.log: $(TOP_RESULTS)/6_final.gds scripts/check_top.tcl \
