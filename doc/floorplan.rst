@@ -189,9 +189,10 @@ partition   M1 and M2 rails along the rows, M5 vertical straps (which also
             reach the SRAMs' M4 supply pins) and M6 strap pairs every
             6.4 um between the bands, which are the supply pins
 top         M1 and M2 rails with M5 and M6 straps in the spine, the channels
-            and the edge bands, M7 straps at a wide pitch that cross the
-            partitions' M6 straps and take vias down to them, and M8 and M9
-            straps over the whole die, with the supply pins on M9
+            and the edge bands, M7 straps at 5.4 um there, M7 straps of each
+            partition's own that cross its M6 straps and take vias down to
+            them, and M8 and M9 straps at 5.4 um over the whole die, with the
+            supply pins on M9
 ==========  ================================================================
 
 M8 and M9 carry nothing but power. M6 and M8 both run horizontally, so the
@@ -199,6 +200,13 @@ connection from the top's grid to a partition goes through the vertical M7
 straps, which cross every M6 pair whatever the partition's position. The M6
 pattern of a partition is symmetric about its center line, so the mirrored
 copies in the upper row present the same straps and bands as the lower ones.
+
+Over a partition the M7 straps follow its center line. A VDD and VSS pair
+straddles it and a second pair of the other order stands 1.5 um out, with
+the rest at 5.4 um, so that the middle of every M6 supply strap, where the
+sign-off analysis counts the partition's current, is within 0.5 um of a via
+of each net. With M8 and M9 at 5.4 um, the current from M7 reaches an M9 pin
+within about 2.7 um.
 
 Static IR drop is held to 1.5% of the supply in each partition, fed at its M6
 straps, and 1.5% in the top, from its M9 pins to the partitions' M6 straps and
