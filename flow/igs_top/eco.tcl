@@ -39,7 +39,9 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
 }
 set slvt_cap [expr {$::env(IGS_ECO_SLVT_SHARE) / 100.0}]
-set setup_margin $::env(SETUP_SLACK_MARGIN)
+# The flow's SETUP_SLACK_MARGIN of config.mk, in ps, which the final stage
+# does not pass on
+set setup_margin 15
 
 proc eco_cell_counts {} {
     set cells 0
