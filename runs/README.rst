@@ -36,11 +36,17 @@ run  level      stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      a
 10   igs_slice  final         +7.9      0         +9.8      0         0        2,775       54.35%  21,966
 11   igs_slice  final         +8.4      0         -         0         0        -           -       -
 12   igs_slice  final         +7.7      0         +6.5      0         0        2,768       54.27%  21,896
+13   igs_slice  final         +7.7      0         +6.5      0         0        2,768       54.27%  21,896
+10   igs_est    final         +54.4     0         +9.6      0         0        2,482       52.07%  18,676
 ===  =========  ============  ========  ========  ========  ========  =======  ==========  ======  ======
 
 From run 9 the partitions run at ``NUM_CORES=7``, and final setup and hold
 are from each run's ``signoff run`` (run 11: the flow's final report, the
-sign-off run was stopped). A dash marks a figure that was not kept.
+sign-off run was stopped). A dash marks a figure that was not kept. Slice
+run 13, estimator run 10 and top run 12 are the clean rebuild of release
+1.0. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
+Estimator run 9 predates the shift-mode constraints of commit 0e9a490, so
+run 10 differs from it in placement and repair.
 
 The top's runs 1 to 6 are in the record of its placement. From run 7 on:
 
@@ -59,6 +65,9 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 10   igs_top  clock tree    -11.1     -46.7     +14.8     not run   not run  -           -
 10   igs_top  final         +1.1      0         +6.7      0         pass     4,805       39,495
 11   igs_top  final         +1.3      0         +6.4      0         not run  4,742       39,366
+12   igs_top  placement     -1.8      -19.6     not run   not run   -        -           -
+12   igs_top  clock tree    0         0         +14.9     not run   not run  -           -
+12   igs_top  final         +9.5      0         +7.7      0         pass     4,720       39,134
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
@@ -86,6 +95,10 @@ Records:
   (``igs_top_gatesim.rst``); flat timing and the clock budget
   (``igs_top_clock_budget.rst``)
 * Top, run 11: the top's power grid (``igs_top_run11.rst``)
+* Top, grid of run 12: the partitions' feed points, judged on run 11's
+  routing (``igs_top_grid_drop.rst``)
+* Release 1.0: the clean rebuild of every level, slice run 13, estimator run
+  10 and top run 12, with its verdicts and flat timing (``release_1.0.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)
