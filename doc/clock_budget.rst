@@ -59,7 +59,9 @@ Budgets
 The internal insertion I(p) is measured on each routed partition by the
 script that writes its timing views, at SS with the partition's extracted
 parasitics, from its ``clk`` pin to every flip-flop and SRAM clock pin. The
-pin is driven by a BUFx4_ASAP7_75t_L, the cell that drives it in the top. The
+pin is driven by a BUFx4_ASAP7_75t_L, the cell that the top's tree first
+puts at every partition pin. (Its trim later sets a BUFx2 at every slice pin,
+whose slower edge the views do not see; see the release record.) The
 top's tree script reads I(p) from the views folder, so the budgets below
 follow the partitions whenever they are rebuilt.
 
@@ -67,14 +69,14 @@ follow the partitions whenever they are rebuilt.
 figure (SS)                           slice      estimator  top branch
 ====================================  =========  =========  ==========
 target arrival T                      470 ps     470 ps     470 ps
-mean internal insertion I(p)          231.2 ps   254.7 ps   n/a
-pin budget B(p) = T - I(p)            238.8 ps   215.3 ps   n/a
-pin arrival window (+/- 25 ps)        214..264   190..240   n/a
-internal sink spread                  43.4 ps    37.3 ps    held to 40
+mean internal insertion I(p)          231.2 ps   257.5 ps   n/a
+pin budget B(p) = T - I(p)            238.8 ps   212.5 ps   n/a
+pin arrival window (+/- 25 ps)        214..264   188..238   n/a
+internal sink spread                  43.2 ps    41.8 ps    held to 40
 ====================================  =========  =========  ==========
 
-The partition figures are from partition run 12 (slice) and run 9
-(estimator). The first plan had 250 and 230 ps for I(p). The limits are
+The partition figures are from slice run 13 and estimator run 10 of
+release 1.0. The first plan had 250 and 230 ps for I(p). The limits are
 595 ps insertion, 80 ps skew inside a partition and 100 ps across the design.
 
 Top clock tree
@@ -164,29 +166,29 @@ own registers at the top level.
 Measured on the routed top
 --------------------------
 
-The figures below are from flat timing of top run 10 with slice run 12 and
-estimator run 9 at SS, in ps from the ``clk`` port. "Inside" is the mean
-arrival at the partition's sinks less the arrival at its pin, with each SRAM
-clock pin counted at its pin, since the fakeram views have no internal clock
-network. Hold is the worst over every path through the partition's pins at
-FF.
+The figures below are from flat timing of release 1.0 (top run 12 with
+slice run 13 and estimator run 10) at SS, in ps from the ``clk`` port.
+"Inside" is the mean arrival at the partition's sinks less the arrival at
+its pin, with each SRAM clock pin counted at its pin, since the fakeram views
+have no internal clock network. Hold is the worst over every path through
+the partition's pins at FF.
 
 =========  ======  ========  ==========  ===========  =======  ==========  ==========
 group      budget  pin       inside,     inside,      spread   hold into   hold out
            B(p)    measured  planned     measured                (FF)        (FF)
 =========  ======  ========  ==========  ===========  =======  ==========  ==========
-u_est      215.3   238.2     254.7       235.7        37.1     +2.6        +76.6
-u_slice_0  238.8   231.3     231.2       223.1        43.2     +13.4       +110.7
-u_slice_1  238.8   251.8     231.2       218.4        43.4     +34.3       +75.9
-u_slice_2  238.8   231.3     231.2       223.0        43.2     +16.4       +112.4
-u_slice_3  238.8   251.7     231.2       218.4        43.4     +25.6       +79.6
-top        470.0   -         -           463.3 mean   69.4     -           -
+u_est      212.5   232.6     257.5       238.3        41.4     +2.6        +75.0
+u_slice_0  238.8   231.0     231.2       223.1        43.2     +18.2       +103.6
+u_slice_1  238.8   249.1     231.2       223.2        43.2     +35.5       +69.4
+u_slice_2  238.8   231.0     231.2       223.1        43.2     +17.3       +113.3
+u_slice_3  238.8   249.0     231.2       223.2        43.2     +12.6       +73.2
+top        470.0   -         -           470.2 mean   53.2     -           -
 =========  ======  ========  ==========  ===========  =======  ==========  ==========
 
 Inside a partition the measured insertion is 8 to 19 ps shorter than I(p).
 A hierarchical pin has no timing vertex, so flat timing reads the pin's
 arrival at the first load inside the partition, and the partition's own clock
 input wire counts to the pin there and to the inside in I(p). The mean arrival of every group
-still lies within 25 ps of T (454.3 to 473.9 ps), the design's skew is
-69.4 ps at SS and 68.8 ps at FF against 100 ps, and the largest insertion is
-499.7 ps against 595 ps.
+still lies within 25 ps of T (454.1 to 472.3 ps), the design's skew is
+68.9 ps at SS and 65.5 ps at FF against 100 ps, and the largest insertion is
+501.7 ps against 595 ps.

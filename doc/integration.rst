@@ -4,10 +4,10 @@ Integration notes
 The interference group sounding engine (``igs_top``) is one hard macro of
 373.68 x 186.84 um in ASAP7, with two clocks, two asynchronous resets and four
 functional interfaces. The behavior at the ports is defined in the
-"Interface" document. The figures here come from top run 10 with slice run 12
-and estimator run 9, each named where it is used. Top run 10 is routed but not
-signed off (see the README and `Open items`_), every SRAM timing in it rests
-on typical-only views, and the release run will refresh every figure.
+"Interface" document. The figures here come from release 1.0, the clean
+rebuild of commit f242499 (top run 12 with slice run 13 and estimator run
+10). Release 1.0 is routed but not signed off (see the README and `Open
+items`_), and every SRAM timing in it rests on typical-only views.
 
 Clocks
 ------
@@ -33,28 +33,28 @@ shift.
 =========================================  ===============  ===============
 arrival after the ``clk`` pin              SS               FF
 =========================================  ===============  ===============
-top's own registers, mean (deliver early   463.3 ps         282.8 ps
+top's own registers, mean (deliver early   470.2 ps         284.5 ps
 by this)
-estimator registers (report outputs),      473.9 ps         305.1 ps
+estimator registers (report outputs),      470.9 ps         301.2 ps
 mean
-every register of the block                430.3 to         254.6 to
-                                           499.7 ps         323.4 ps
-skew across the block                      69.4 ps          68.8 ps
+every register of the block                432.8 to         257.1 to
+                                           501.7 ps         322.6 ps
+skew across the block                      68.9 ps          65.5 ps
 =========================================  ===============  ===============
 
-These come from flat timing of top run 10 over both levels. At TT the top's
-sign-off run gives a mean arrival of 348.2 ps at its own registers. The method
+These come from flat timing of release 1.0 over both levels. At TT the top's
+sign-off run gives a mean arrival of 351.7 ps at its own registers. The method
 and the per-partition budgets are in the "Clock latency budget" document.
 
 If the chip delivers ``clk`` early by more than the mean arrival, by a margin
 E, the inputs lose E of their setup budget and the outputs lose E of their
 hold margin. A delivery later than the mean arrival costs the outputs setup
 and the inputs hold in the same way. For example, a delivery that matches
-the SS figure but stays 463 ps early at FF takes 181 ps from the hold margin
+the SS figure but stays 470 ps early at FF takes 186 ps from the hold margin
 of every output at FF.
 
 The APB budgets count from the mean arrival of ``pclk`` at the bridge
-registers, 67.5 ps at SS, 51.6 ps at TT and 42.5 ps at FF (top run 10). The
+registers, 67.3 ps at SS, 51.4 ps at TT and 42.3 ps at FF (release 1.0). The
 budgets are 4.0 ns, so ``pclk`` needs no early delivery.
 
 Port timing
@@ -134,8 +134,9 @@ The stream input registers sit right at the west pins, and the report output
 registers at the east pins. ``rpt_ready`` is the one input that is not
 registered at the pin. It drives the enable of the report output register,
 because a registered ready would lose or repeat a beat, so the sink should
-drive it from a register. In top run 10 every port budget is met at SS, TT
-and FF in both modes.
+drive it from a register. In the top's own sign-off of release 1.0 every
+port budget is met at SS, TT and FF in both modes. Flat timing misses one,
+``scan_out[3]`` in the functional mode by 6.7 ps (see `Open items`_).
 
 Resets
 ------
@@ -191,16 +192,16 @@ clocks run at the shift rate or are stopped.
 ==========  ==========================  =====  ========  ===========
 top chain   owner                       clock  length    run
 ==========  ==========================  =====  ========  ===========
-0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 10
-1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 10
-8           estimator chain 0           clk    1,056     top run 10
-9           estimator chain 1           clk    1,055     top run 10
-10, 11      top                         clk    1,219     top run 10
-12          top (APB bridge)            pclk   75        top run 10
+0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 12
+1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 12
+8           estimator chain 0           clk    1,056     top run 12
+9           estimator chain 1           clk    1,055     top run 12
+10, 11      top                         clk    1,219     top run 12
+12          top (APB bridge)            pclk   75        top run 12
 ==========  ==========================  =====  ========  ===========
 
 The lengths come from the scan shift simulation of the routed design, which
-passed through all 13 chains in top runs 8, 9 and 10 (5,856 bits in run 10). The
+passed through all 13 chains in top runs 8 to 12 (5,856 bits in release 1.0). The
 longest chain takes 1,219 shift cycles (12.2 us) to load.
 
 Power
@@ -217,19 +218,19 @@ figure                                 value                       run
 static IR budget of the block, from    3% of the supply, 1.5% in   specification's
 its M9 pins                            the partitions and 1.5%     limit
                                        in the top
-IR drop, slice                         0.51%                       partition run 12
-IR drop, estimator                     0.70%                       partition run 9
-IR drop, top                           2.42% VDD, 2.10% VSS        top run 11
-power at TT, workload, each slice      27.5 mW                     partition run 12
-power at TT, workload, estimator       26.6 mW                     partition run 9
-power of the block at TT, workload     154.0 mW, of which the      top run 10
+IR drop, slice                         0.50% VDD, 0.51% VSS        slice run 13
+IR drop, estimator                     0.44% VDD, 0.70% VSS        estimator run 10
+IR drop, top                           1.20% VDD, 1.10% VSS        top run 12
+power at TT, workload, each slice      27.5 mW                     slice run 13
+power at TT, workload, estimator       26.5 mW                     estimator run 10
+power of the block at TT, workload     153.0 mW, of which the      top run 12
                                        partitions take 136.4 mW
 SRAM power taken for IR                43 mW for the 20 macros     estimate
 =====================================  ==========================  ====================
 
-The top's drop is over its 1.5% share (an open item below), and with the
-partitions' it comes to 2.92% on VDD and 2.80% on VSS, within the block's 3%
-(top run 11; run 10 had 4.86% and 6.68%).
+Each level stays within its 1.5% share, and the design's drop, the top's
+worst plus a partition's, comes to 1.70% on VDD and 1.80% on VSS, within
+the block's 3% (release 1.0, ``make check-ir-sum``).
 
 Routing layers
 --------------
@@ -282,13 +283,17 @@ The block is not signed off. These items stand open, each with its figure.
    * - item
      - figure
      - run
-   * - static IR drop at the top
-     - 2.42% on VDD and 2.10% on VSS against 1.5%, and 2.92% for the design
-       against 3%
-     - top run 11
+   * - flat setup at SS, functional mode
+     - -6.7 ps on ``scan_out[3]`` out of ``u_slice_1``, where the slice's
+       view reads its clock-to-output 15.5 ps faster than flat timing
+     - release 1.0
    * - slice control mutants
      - 12 of 20 caught, bar 14
-     - slice run 12
+     - slice run 13
+   * - control mutants at a release
+     - the top-level bench alone catches 12 of 20 in the slice and 13 of 20
+       in the estimator, bar 14
+     - release 1.0
 
 Known limitations
 -----------------

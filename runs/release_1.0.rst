@@ -37,12 +37,12 @@ the scan shift of all 13 chains (``SCAN PASS: 5856 bits over 13 chains``)
 and the four-state check (``FOURSTATE PASS: 1091 samples known``) pass.
 Flat timing fails on one path (below).
 
-The release runs (``--release``, ``-j 3`` for the partitions side by side
-with the top's sign-off, ``-j 8`` for the top)::
+The release runs (``--release``; the partitions at ``-j 3`` while the second
+``make all`` ran, the top at ``-j 8`` once its sign-off had ended)::
 
     SIGNOFF FAIL igs_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL igs_est (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
-    TOP_RELEASE_VERDICT
+    SIGNOFF FAIL igs_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
 
 At a release only the design's own bench counts for mutants, and for a
 partition that is the top-level bench, which reaches 12 of 20 control
@@ -59,9 +59,10 @@ beside the top's flow       2 h 0 min   top to GDS (final stage
                                         rerun at f242499, 8 min)
 top sign-off (``-j 14``)    20 min      OPEN on levels
 project checks              12 min      flat timing fails
-hand-off views and          HANDOFF_TIME
+hand-off views and          25 min      63 read-backs pass
 read-back
-release runs                RELEASE_TIME
+release runs                20 to 30    slice, estimator and top
+                            min each    FAIL (below)
 ==========================  ==========  ============================
 
 Top run 12
@@ -103,8 +104,9 @@ top repeaters to the port                   232.6 ps     233.4 ps
 
 The views are written without a driving cell at ``clk``, and the mean
 insertion that sets the partition budgets is taken with a BUFx4 driving the
-pin. The tree trims slices 1 and 3 to a BUFx2 at their pins, whose 59 ps
-transition the flat netlist sees and the view does not. The 15 ps margin was
+pin. The tree's trim leaves a BUFx2 at every slice pin, whose 59 ps transition
+the flat netlist sees and the view does not (the view's arcs are tabled by
+output load alone). The 15 ps margin was
 not enough for that. Two fixes follow from it, neither run yet: keep the
 BUFx4 at every partition pin and trim the delay ahead of it, or write the
 views with the transition that the top's last buffer gives.
