@@ -166,7 +166,7 @@ own registers at the top level.
 Measured on the routed top
 --------------------------
 
-The figures below are from flat timing of release 1.0 (top run 12 with
+The figures below are from flat timing of release 1.0 (top run 13 with
 slice run 13 and estimator run 10) at SS, in ps from the ``clk`` port.
 "Inside" is the mean arrival at the partition's sinks less the arrival at
 its pin, with each SRAM clock pin counted at its pin, since the fakeram views
@@ -177,18 +177,18 @@ the partition's pins at FF.
 group      budget  pin       inside,     inside,      spread   hold into   hold out
            B(p)    measured  planned     measured                (FF)        (FF)
 =========  ======  ========  ==========  ===========  =======  ==========  ==========
-u_est      212.5   232.6     257.5       238.3        41.4     +2.6        +75.0
-u_slice_0  238.8   231.0     231.2       223.1        43.2     +18.2       +103.6
-u_slice_1  238.8   249.1     231.2       223.2        43.2     +35.5       +69.4
-u_slice_2  238.8   231.0     231.2       223.1        43.2     +17.3       +113.3
-u_slice_3  238.8   249.0     231.2       223.2        43.2     +12.6       +73.2
-top        470.0   -         -           470.2 mean   53.2     -           -
+u_est      212.5   229.7     257.5       237.8        41.4     +1.1        +76.5
+u_slice_0  238.8   224.6     231.2       221.4        43.2     +20.9       +102.4
+u_slice_1  238.8   242.6     231.2       221.6        43.2     +38.2       +68.1
+u_slice_2  238.8   224.6     231.2       221.4        43.2     +20.0       +113.4
+u_slice_3  238.8   242.5     231.2       221.6        43.2     +15.4       +71.9
+top        470.0   -         -           470.2 mean   53.3     -           -
 =========  ======  ========  ==========  ===========  =======  ==========  ==========
 
-Inside a partition the measured insertion is 8 to 19 ps shorter than I(p).
+Inside a partition the measured insertion is 10 to 20 ps shorter than I(p).
 A hierarchical pin has no timing vertex, so flat timing reads the pin's
 arrival at the first load inside the partition, and the partition's own clock
 input wire counts to the pin there and to the inside in I(p). The mean arrival of every group
-still lies within 25 ps of T (454.1 to 472.3 ps), the design's skew is
-68.9 ps at SS and 65.5 ps at FF against 100 ps, and the largest insertion is
-501.7 ps against 595 ps.
+still lies within 25 ps of T (446.0 to 470.2 ps), the design's skew is
+77.1 ps at SS and 67.1 ps at FF against 100 ps, and the largest insertion is
+501.8 ps against 595 ps.

@@ -5,7 +5,7 @@ The interference group sounding engine (``igs_top``) is one hard macro of
 373.68 x 186.84 um in ASAP7, with two clocks, two asynchronous resets and four
 functional interfaces. The behavior at the ports is defined in the
 "Interface" document. The figures here come from release 1.0, the clean
-rebuild of commit f242499 (top run 12 with slice run 13 and estimator run
+rebuild of commit 31680f4 (top run 13 with slice run 13 and estimator run
 10). Release 1.0 is routed but not signed off (see the README and `Open
 items`_), and every SRAM timing in it rests on typical-only views.
 
@@ -35,11 +35,11 @@ arrival after the ``clk`` pin              SS               FF
 =========================================  ===============  ===============
 top's own registers, mean (deliver early   470.2 ps         284.5 ps
 by this)
-estimator registers (report outputs),      470.9 ps         301.2 ps
+estimator registers (report outputs),      467.5 ps         300.2 ps
 mean
-every register of the block                432.8 to         257.1 to
-                                           501.7 ps         322.6 ps
-skew across the block                      68.9 ps          65.5 ps
+every register of the block                424.7 to         254.6 to
+                                           501.8 ps         321.7 ps
+skew across the block                      77.1 ps          67.1 ps
 =========================================  ===============  ===============
 
 These come from flat timing of release 1.0 over both levels. At TT the top's
@@ -136,7 +136,7 @@ registered at the pin. It drives the enable of the report output register,
 because a registered ready would lose or repeat a beat, so the sink should
 drive it from a register. In the top's own sign-off of release 1.0 every
 port budget is met at SS, TT and FF in both modes. Flat timing misses one,
-``scan_out[3]`` in the functional mode by 6.7 ps (see `Open items`_).
+``scan_out[3]`` in the functional mode by 7.1 ps (see `Open items`_).
 
 Resets
 ------
@@ -192,16 +192,16 @@ clocks run at the shift rate or are stopped.
 ==========  ==========================  =====  ========  ===========
 top chain   owner                       clock  length    run
 ==========  ==========================  =====  ========  ===========
-0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 12
-1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 12
-8           estimator chain 0           clk    1,056     top run 12
-9           estimator chain 1           clk    1,055     top run 12
-10, 11      top                         clk    1,219     top run 12
-12          top (APB bridge)            pclk   75        top run 12
+0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 13
+1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 13
+8           estimator chain 0           clk    1,056     top run 13
+9           estimator chain 1           clk    1,055     top run 13
+10, 11      top                         clk    1,219     top run 13
+12          top (APB bridge)            pclk   75        top run 13
 ==========  ==========================  =====  ========  ===========
 
 The lengths come from the scan shift simulation of the routed design, which
-passed through all 13 chains in top runs 8 to 12 (5,856 bits in release 1.0). The
+passed through all 13 chains in top runs 8 to 13 (5,856 bits in release 1.0). The
 longest chain takes 1,219 shift cycles (12.2 us) to load.
 
 Power
@@ -220,10 +220,10 @@ its M9 pins                            the partitions and 1.5%     limit
                                        in the top
 IR drop, slice                         0.50% VDD, 0.51% VSS        slice run 13
 IR drop, estimator                     0.44% VDD, 0.70% VSS        estimator run 10
-IR drop, top                           1.20% VDD, 1.10% VSS        top run 12
+IR drop, top                           1.20% VDD, 1.10% VSS        top run 13
 power at TT, workload, each slice      27.5 mW                     slice run 13
 power at TT, workload, estimator       26.5 mW                     estimator run 10
-power of the block at TT, workload     153.0 mW, of which the      top run 12
+power of the block at TT, workload     153.0 mW, of which the      top run 13
                                        partitions take 136.4 mW
 SRAM power taken for IR                43 mW for the 20 macros     estimate
 =====================================  ==========================  ====================
@@ -284,8 +284,9 @@ The block is not signed off. These items stand open, each with its figure.
      - figure
      - run
    * - flat setup at SS, functional mode
-     - -6.7 ps on ``scan_out[3]`` out of ``u_slice_1``, where the slice's
-       view reads its clock-to-output 15.5 ps faster than flat timing
+     - -7.1 ps on ``scan_out[3]`` out of ``u_slice_1``, where flat timing
+       reads the slice about 15 ps later than its view, which is timed with
+       a sharp clock edge
      - release 1.0
    * - slice control mutants
      - 12 of 20 caught, bar 14

@@ -43,8 +43,9 @@ run  level      stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      a
 From run 9 the partitions run at ``NUM_CORES=7``, and final setup and hold
 are from each run's ``signoff run`` (run 11: the flow's final report, the
 sign-off run was stopped). A dash marks a figure that was not kept. Slice
-run 13, estimator run 10 and top run 12 are the clean rebuild of release
-1.0. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
+run 13 and estimator run 10 came from the first clean rebuild (commits
+5eb4498 and f242499), and the clean rebuild of release 1.0 at commit 31680f4
+repeated both figure for figure. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
 Estimator run 9 predates the shift-mode constraints of commit 0e9a490, so
 run 10 differs from it in placement and repair.
 
@@ -68,6 +69,7 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 12   igs_top  placement     -1.8      -19.6     not run   not run   -        -           -
 12   igs_top  clock tree    0         0         +14.9     not run   not run  -           -
 12   igs_top  final         +9.5      0         +7.7      0         pass     4,720       39,134
+13   igs_top  final         +16.6     0         +7.7      0         pass     4,720       39,134
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
@@ -97,8 +99,12 @@ Records:
 * Top, run 11: the top's power grid (``igs_top_run11.rst``)
 * Top, grid of run 12: the partitions' feed points, judged on run 11's
   routing (``igs_top_grid_drop.rst``)
-* Release 1.0: the clean rebuild of every level, slice run 13, estimator run
-  10 and top run 12, with its verdicts and flat timing (``release_1.0.rst``)
+* Top, run 12: the clean rebuild at commit f242499, whose flat timing missed
+  by 6.7 ps out of ``u_slice_1`` (its figures are in the table above)
+* Release 1.0: the clean rebuild of every level at commit 31680f4, slice run
+  13, estimator run 10 and top run 13 (run 12 with the partitions' clock pin
+  drivers on SLVT), with its verdicts, flat timing and the timed
+  alternatives for the one flat miss (``release_1.0.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)

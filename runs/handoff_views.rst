@@ -147,3 +147,20 @@ timing that sign-off reported. Every SRAM timing in the Liberty views rests
 on the typical-only fakeram views, so those figures are estimates. The top's
 final netlist is the one that fails the bench (see the README), and it was handed
 off as it stands.
+
+Release 1.0
+-----------
+
+In the clean rebuild of release 1.0 (slice run 13, estimator run 10, top run
+13) ``make handoff`` and ``make check-handoff`` ran at the end of ``make
+all``, from 18:53 to 19:04 UTC, and every read-back passed
+(``check_handoff: 63 passed, 0 failed``). The bad-input run was not repeated
+on this build.
+
+=========  ==========  ==========  ==========  ================================
+level      Liberty SS  Liberty TT  Liberty FF  drivers without a load (no SPEF)
+=========  ==========  ==========  ==========  ================================
+slice      0.26 ps     0.24 ps     0.25 ps     125
+estimator  1.80 ps     1.65 ps     1.48 ps     150
+top        0.43 ps     0.42 ps     0.43 ps     205
+=========  ==========  ==========  ==========  ================================

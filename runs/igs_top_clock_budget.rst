@@ -4,12 +4,75 @@ Top clock budget and flat timing
 ``make flat-timing`` reads the final netlists of all three levels and the
 parasitics that each level's sign-off run extracted, links the top with all
 five partition copies, and times it in sta with the top's constraints, at SS
-and FF, in the functional and the shift mode. The figures below are for top
-run 10 (the top of record, commit 0e9a490 for its scripts) with slice run 12
-and estimator run 9 (``build/flat10/``), with run 9 for comparison. The
-budgets come from the partitions' measured insertions in the views (231.2 ps
-for the slice and 254.7 ps for the estimator at SS) and the target
-T = 470 ps.
+and FF, in the functional and the shift mode. The first section gives the
+figures of release 1.0 (top run 13 with slice run 13 and estimator run 10,
+``build/check/`` of the clean rebuild at commit 31680f4). The sections after
+it are for top run 10 (commit 0e9a490 for its scripts) with slice run 12 and
+estimator run 9 (``build/flat10/``), with run 9 for comparison. The
+budgets come from the partitions' measured insertions in the views at SS
+(231.2 ps for the slice and 257.5 ps for the estimator in release 1.0, 231.2
+and 254.7 ps in run 10) and the target T = 470 ps.
+
+Release 1.0, top run 13
+-----------------------
+
+Arrivals from the ``clk`` port in ps::
+
+    Clock slow: 10803 sinks on clk, insertion 424.7 to 501.8 ps
+      group       sinks      pin   budget     mean      min      max   spread
+      top          2440        -    470.0    470.2    448.5    501.8     53.3
+      u_est        2119    229.7    212.5    467.5    448.5    489.8     41.4
+      u_slice_0    1561    224.6    238.8    446.0    424.8    468.0     43.2
+      u_slice_1    1561    242.6    238.8    464.2    442.9    486.1     43.2
+      u_slice_2    1561    224.6    238.8    446.0    424.7    467.9     43.2
+      u_slice_3    1561    242.5    238.8    464.1    442.8    486.0     43.2
+    PASS budget_top: slow: mean sink arrival 470.2 ps against a budget of 470.0 ps (+0.2), within 25 ps needed
+    PASS skew_design: slow: 77.1 ps between the earliest and latest sink on clk, limit 100 ps
+    PASS insertion: slow: largest 501.8 ps, limit 595 ps
+
+    Clock fast: 10803 sinks on clk, insertion 254.6 to 321.7 ps
+      top          2440        -        -    284.5    266.2    312.5     46.3
+      u_est        2119    151.6        -    300.2    287.0    321.7     34.6
+      u_slice_0    1561    133.4        -    269.0    254.6    286.9     32.4
+      u_slice_1    1561    153.2        -    288.8    274.4    306.8     32.4
+      u_slice_2    1561    133.4        -    269.0    254.6    286.9     32.4
+      u_slice_3    1561    153.1        -    288.8    274.3    306.7     32.4
+    PASS skew_design: fast: 67.1 ps between the earliest and latest sink on clk, limit 100 ps
+
+Every pin lies within 25 ps of its budget: the estimator at +17.2 ps and the
+slices at -14.2, +3.8, -14.2 and +3.7 ps. Against run 12 the slice pins came
+about 6.5 ps earlier, from the SLVT drivers of run 13's ECO, and the design's
+skew rose from 68.9 to 77.1 ps.
+
+Slack, worst over every path, and the boundary paths in the functional
+mode, in ps:
+
+================  ===========  ===========
+check             SS           FF
+================  ===========  ===========
+setup, func       -7.1         not judged
+hold, func        +24.6        +1.1
+setup, shift      +67.1        not judged
+hold, shift       +24.6        +1.1
+scan inputs       0 untimed    0 untimed
+================  ===========  ===========
+
+=========  ============  ============  =============  =============  ===========  ===========
+partition  setup into    setup out of  hold into, SS  hold out, SS   hold into,   hold out,
+           (SS)          (SS)                                        FF           FF
+=========  ============  ============  =============  =============  ===========  ===========
+u_est      +122.1        +39.6         +51.4          +139.6         +1.1         +76.5
+u_slice_0  +194.4        +94.6         +69.0          +231.2         +20.9        +102.4
+u_slice_1  +89.1         -7.1          +91.0          +181.7         +38.2        +68.1
+u_slice_2  +215.9        +91.4         +69.9          +219.8         +20.0        +113.4
+u_slice_3  +132.5        +25.5         +57.3          +191.0         +15.4        +71.9
+=========  ============  ============  =============  =============  ===========  ===========
+
+The one miss is ``scan_out[3]`` out of ``u_slice_1``, and the least hold is
+``rpt_ready`` into ``u_est/u_report/read_slot[1]`` at FF. Both are port
+paths, timed from the design's mean clock arrival. The release record gives
+their cause and the alternatives that were timed. The shift mode gives the
+same hold figures and setup over the 10 ns cycle of 8,328 ps or more.
 
 Clock at SS, top run 10
 -----------------------

@@ -1,26 +1,19 @@
 Release 1.0: the clean rebuild
 ==============================
 
-Release 1.0 is the design as ``make all`` (``make signoff``, ``make
-handoff`` and ``make check-handoff``) built it from a fresh clone with an
-empty ``build/`` on 2026-12-26, followed by ``signoff run
-signoff/NAME.toml --release`` at every level. It is not signed off: the
-slice's control mutants and flat setup on one scan output stay open, and a
-release counts only the top-level bench for the partitions' mutants.
+Release 1.0 is commit 31680f4 as ``make all`` (``make signoff``, ``make
+handoff`` and ``make check-handoff``) built it in one pass from a fresh clone
+with an empty ``build/`` on 2026-12-26, from 16:09 to 19:04 UTC, with
+``NUM_CORES=7`` for every flow, followed by ``signoff run signoff/NAME.toml
+--release`` at every level. Its flow scripts are those of commit 73af41d,
+which added the SLVT swap of the partitions' clock pin drivers to the top's
+ECO. It is not signed off: the slice's control mutants and flat setup on one
+scan output stay open, and a release counts only the top-level bench for the
+partitions' mutants.
 
-The clone started at commit 5eb4498 (11:52 UTC), with ``NUM_CORES=7`` for
-every flow. The top's final stage stopped in the ECO script, which read the
-flow's setup margin from a variable that the final stage does not pass on::
-
-    Error: eco.tcl, 42 can't read "::env(SETUP_SLACK_MARGIN)": no such variable
-
-Commit f242499 sets the margin in the script. The clone was moved to that
-commit, and ``make all`` was run again in the same folder at 14:27 UTC. Only
-the top's final stage depends on ``eco.tcl``, so make reran that stage and
-every sign-off run, and reused the rest. Every figure below is from that
-second ``make all`` at f242499, whose build is the one a clean checkout of
-f242499 makes. The partitions are slice run 13 and estimator run 10, and the
-top is top run 12.
+The partitions repeat slice run 13 and estimator run 10 figure for figure
+(the flow repeats at a fixed thread count). The top is top run 13, which is
+run 12 up to routing and differs from it in the ECO only.
 
 Verdicts
 --------
@@ -31,98 +24,148 @@ Verdicts
     SIGNOFF PASS igs_est: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF OPEN igs_top (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
     make signoff: flat-timing failed
+    SCAN PASS: 5856 bits over 13 chains
+    FOURSTATE PASS: 1091 samples known
 
-The project's checks of the partitions and the top, the design's IR sum,
-the scan shift of all 13 chains (``SCAN PASS: 5856 bits over 13 chains``)
-and the four-state check (``FOURSTATE PASS: 1091 samples known``) pass.
-Flat timing fails on one path (below).
+The project's checks of the partitions and the top and the design's IR sum
+pass. Flat timing fails on one path (below). ``make check-handoff`` reads
+back every view (``check_handoff: 63 passed, 0 failed``).
 
-The release runs (``--release``; the partitions at ``-j 3`` while the second
-``make all`` ran, the top at ``-j 8`` once its sign-off had ended)::
+The release runs (the partitions at ``-j 4`` each beside the top's flow, the
+top at ``-j 14`` after ``make all``)::
 
     SIGNOFF FAIL igs_slice (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL igs_est (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL igs_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
 
-At a release only the design's own bench counts for mutants, and for a
-partition that is the top-level bench, which reaches 12 of 20 control
+The top's levels check reads the partitions' release runs, which fail. At a
+release only the design's own bench counts for mutants, and for a
+partition that is the top-level bench, which catches 12 of 20 control
 mutants of the slice and 13 of 20 of the estimator against 14. The
 estimator's own bench raises its figure to 15 of 20 in the ordinary run.
 
-==========================  ==========  ============================
-part                        time        result
-==========================  ==========  ============================
-partition flows (first      30 min      slice and estimator to GDS
-``make all``)
-partitions' sign-off        25 min      slice OPEN, estimator PASS
-beside the top's flow       2 h 0 min   top to GDS (final stage
-                                        rerun at f242499, 8 min)
-top sign-off (``-j 14``)    20 min      OPEN on levels
-project checks              12 min      flat timing fails
-hand-off views and          25 min      63 read-backs pass
-read-back
-release runs                20 to 30    slice, estimator and top
-                            min each    FAIL (below)
-==========================  ==========  ============================
+==========================  ===========  ===============================
+part                        time (UTC)   result
+==========================  ===========  ===============================
+partition flows and views   16:09-16:36  slice and estimator to GDS
+partitions' sign-off        16:36-16:53  slice OPEN, estimator PASS
+top flow, beside them       16:36-18:29  top to GDS
+top sign-off (``-j 14``)    18:29-18:49  OPEN on levels
+project checks              18:49-18:53  flat timing fails
+hand-off views, read-back   18:53-19:04  63 read-backs pass
+release runs                16:58-17:12  slice, estimator FAIL
+                            19:05-19:25  top FAIL on levels
+==========================  ===========  ===============================
 
-Top run 12
+Top run 13
 ----------
 
-The top is run 11's scripts with the grid of the third attempt at the drop
-(``runs/igs_top_grid_drop.rst``) and a setup margin of 15 ps in its repair
-and ECO. Its tree met every budget at placement parasitics::
-
-    [INFO FLW-0785] Clock tree repaired: 2440 top flip-flops, mean 470.7 ps, 458.0 to 488.2 ps, spread 30.2 ps
-
-Global routing had no overflow, the router ended with 0 violations, and the
-ECO moved 76 cells to SLVT::
+Placement, tree and routing repeat run 12 (the same scripts and views): the tree met every budget
+at placement parasitics, global routing had no overflow and the router ended
+with 0 violations. The ECO first moved the five partition clock pin drivers
+to SLVT and then 76 cells on setup paths::
 
     [INFO FLW-0791] ECO: setup -21.5 ps, hold 7.7 ps before
-    [INFO FLW-0794] ECO: 76 cells to SLVT in all, SLVT 3656 of 39134 cells (9.3%), setup 11.7 ps, hold 7.7 ps
+    [INFO FLW-0801] ECO: 5 partition clock pin drivers to SLVT (clock_u_est_buffer_0, clock_u_slice_0_buffer_0, clock_u_slice_1_buffer_0, clock_u_slice_2_buffer_0, clock_u_slice_3_buffer_0), setup -14.4 ps, hold 7.7 ps
+    [INFO FLW-0794] ECO: 76 cells to SLVT in all, SLVT 3661 of 39134 cells (9.4%), setup 17.8 ps, hold 7.7 ps
 
-Sign-off reads setup +9.5 ps at SS, hold +7.7 ps at FF, static drop 1.20%
-on VDD and 1.10% on VSS (the rebuilt grid of the third attempt gave the same
-figures on run 11's routing), clock slew 23.8 ps and 0 DRC markers beyond
-those that stock blocks make.
+Sign-off reads setup +16.6 ps at SS (run 12: +9.5), hold +7.7 ps at FF,
+static drop 1.20% on VDD and 1.10% on VSS, power 153.0 mW at TT, clock slew
+23.8 ps and 0 DRC markers beyond those that stock blocks make.
 
 Flat timing
 -----------
 
 Every figure of flat timing passes but one: setup in the functional mode at
-SS, -6.7 ps on ``scan_out[3]`` from ``u_slice_1``'s last flip-flop of chain
-1, the path that missed by 7.5 ps in run 11. The top's own timing through
-the slice's view reads the same path at +9.5 ps. The difference is inside
-the slice, from its ``clk`` pin to its ``scan_out[1]`` pin:
+SS, -7.1 ps on ``scan_out[3]`` from ``u_slice_1``'s last flip-flop of chain
+1 (release build of f242499: -6.7 ps). The SLVT pin drivers did not close
+it. The path, from ``build/check/flat_slow_func.log``::
 
-==========================================  ===========  ============
-delay                                       slice view   flat
-==========================================  ===========  ============
-top's last clock buffer to slice 1          265.4 ps     263.8 ps
-from there to ``u_slice_1/scan_out[1]``     466.1 ps     481.6 ps
-top repeaters to the port                   232.6 ps     233.4 ps
-==========================================  ===========  ============
+    34.6  256.8 ^ clock_u_slice_1_buffer_0/Y (BUFx2_ASAP7_75t_SL)
+    43.0  299.8 ^ u_slice_1/clkbuf_0_clk/Y (BUFx24_ASAP7_75t_L)
+     ...
+     0.8  511.4 ^ u_slice_1/g_lane[1].u_lane/u_accum/write_data[30]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   123.7  635.1 v u_slice_1/g_lane[1].u_lane/u_accum/write_data[30]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   101.4  736.5 v u_slice_1/scan_out_buffer_1/Y (BUFx2_ASAP7_75t_L)
+     ...
+    29.4  970.0 v scan_out[3] (out)
+          962.8   data required time
+           -7.1   slack (VIOLATED)
 
-The views are written without a driving cell at ``clk``, and the mean
-insertion that sets the partition budgets is taken with a BUFx4 driving the
-pin. The tree's trim leaves a BUFx2 at every slice pin, whose 59 ps transition
-the flat netlist sees and the view does not (the view's arcs are tabled by
-output load alone). The 15 ps margin was
-not enough for that. Two fixes follow from it, neither run yet: keep the
-BUFx4 at every partition pin and trim the delay ahead of it, or write the
-views with the transition that the top's last buffer gives.
+The slice's views are written with a sharp edge at ``clk``. In flat timing
+the slice's first clock buffer sees the slow edge of the BUFx2 that the top's
+tree trim leaves at every slice pin, and the slice's insertion reads about
+15 ps longer than in the view. We showed this on the slice alone, in a
+scratch session set up as the view script sets it up (sign-off's netlist and
+SS parasitics, the constraints without driving cells), with the edge at
+``clk`` set by ``set_input_transition``:
+
+==================================  =============  =====================
+edge at ``clk``                     0 ps (view)    53 ps (flat, at the
+                                                   BUFx2 SLVT, 9.1 fF)
+==================================  =============  =====================
+``clkbuf_0_clk``                    28.7 ps        42.4 ps (flat: 43.0)
+``clk`` to ``scan_out[1]``          445.6 ps       460.0 ps
+==================================  =============  =====================
+
+The SLVT twins gained 7 ps at slice 1's pin
+(256.8 ps, against 263.8 ps in the f242499 build). The port's output delay
+counts from the design's mean clock arrival, however, and the five faster
+drivers pulled that mean forward as well, so the slack stayed near -7 ps
+while the top's own timing through the views went from +9.5 to +16.6 ps.
+
+We then timed stronger drivers on the release netlists in sta, with scratch
+copies of the flat timing script that each add one ``replace_cell`` line
+after the constraints. The copies are not kept, and no database was
+changed:
+
+===========================================  ============  ===============
+change at the slice pins                     setup, SS     hold, FF
+===========================================  ============  ===============
+none (release)                               -7.1 ps       +1.1 ps
+``buffer_0`` of all four to BUFx3 SLVT        +3.5 ps       -3.1 ps
+``buffer_0`` of all four to BUFx4 SLVT        +0.5 ps       -0.0 ps
+``buffer_1`` of slices 1 and 3 to SLVT       -2.0 ps       -0.2 ps
+``buffer_1`` of all four slices to SLVT      -2.0 ps       -0.2 ps
+===========================================  ============  ===============
+
+Hold at FF is the unregistered ``rpt_ready`` into
+``u_est/u_report/read_slot[1]``. Its input delay is taken from the mean
+clock arrival of the whole design, which an earlier slice clock pulls
+forward. A faster slice clock therefore trades the scan output's setup
+against that hold, and none of these changes meets both. The fix that
+follows is to write the partition views with the edge that the top's pin
+driver gives, so that the top's tree and repair see the slice's real
+insertion, and to give ``rpt_ready`` hold margin at the top. Both need a
+new top flow and were not run in this release.
+
+We checked the first half of that fix on the release databases. A slice
+view at SS written by a scratch copy of the view script with
+``set_input_transition 53`` on ``clk`` was read into sta with the top's
+final netlist, its SS parasitics and its functional constraints. Through
+that view the top reads 479.6 ps from slice 1's pin to
+``u_slice_1/scan_out[1]``, against 479.7 ps in flat timing and 465.1 ps
+through the release view. Only the delays are compared here, because the
+scratch session takes its port reference differently from sign-off and its
+slack figures are not sign-off's.
 
 The rest of flat timing at SS and FF in both modes:
 
 ========================  ===========  ===========
 figure                    SS           FF
 ========================  ===========  ===========
-setup, func               -6.7 ps      not judged
+setup, func               -7.1 ps      not judged
 setup, shift              +67.1 ps     not judged
-hold, func and shift      +24.6 ps     +2.6 ps
-design skew               68.9 ps      65.5 ps
-largest insertion         501.7 ps     322.6 ps
+hold, func and shift      +24.6 ps     +1.1 ps
+design skew               77.1 ps      67.1 ps
+largest insertion         501.8 ps     321.7 ps
 top registers against T   +0.2 ps      -
 ========================  ===========  ===========
 
-Not run in this release: other mutant draws (``--seed``), and any run of the
-two fixes above.
+The SLVT drivers brought every slice pin about 6.5 ps earlier at SS, which
+raised the design's skew from 68.9 to 77.1 ps. The pins lie at -14.2, +3.8,
+-14.2 and +3.7 ps from the slice budget and the estimator's at +17.2 ps,
+all within 25 ps.
+
+Not run in this release: other mutant draws (``--seed``), and the view and
+``rpt_ready`` fix above.

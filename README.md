@@ -13,41 +13,42 @@ hardened partitions, and the top (`igs_top`) that holds the input registers,
 the reference generators, the window sequencer and the APB register file.
 There are 20 SRAM macros.
 
-![Routed top of release 1.0 (top run 12) from its merged GDS: four slices in two rows about the spine, the estimator on the east side, SRAMs in yellow, M1 to M4](runs/igs_top_route.png)
+![Routed top of release 1.0 (top run 13) from its merged GDS: four slices in two rows about the spine, the estimator on the east side, SRAMs in yellow, M1 to M4](runs/igs_top_route.png)
 
 ## Targets and measured results
 
-Release 1.0 is commit `f242499`, built by `make all` from a fresh clone with
-an empty `build/` and judged by `signoff run --release` at every level
-(`runs/release_1.0.rst`). Every figure below comes from that build: slice
-run 13, estimator run 10 and top run 12, each with its full `signoff run`
-from `make signoff`, and "flat" from `make flat-timing` over all three
-levels. Slack figures rest on the fakeram views, which have a typical corner
+Release 1.0 is commit `31680f4`, built in one pass by `make all` from a
+fresh clone with an empty `build/` and judged by `signoff run --release` at
+every level (`runs/release_1.0.rst`). Every figure below comes from that
+build: slice run 13, estimator run 10 and top run 13, each with its full
+`signoff run` from `make signoff`, and "flat" from `make flat-timing` over
+all three levels. `runs/signoff.csv` holds every figure of the three
+sign-off runs. Slack figures rest on the fakeram views, which have a typical corner
 only, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz | slack >= 0 at every level and flat | slice +7.7 ps, estimator +54.4 ps, top +9.5 ps; flat **-6.7 ps** (func, on `scan_out[3]`), +67.1 ps (shift) | slice 13, estimator 10, top 12, flat |
-| hold at SS and FF | slack >= 0 | slice +6.5 ps, estimator +9.6 ps, top +7.7 ps at FF; flat +2.6 ps at FF and +24.6 ps at SS, both modes | as above |
-| uncertainty, port budgets | 30/10 ps; 450, 550, 500 ps; APB 4.0 ns | from the mean clock arrival; sign-off's sdc check passes at every level | slice 13, estimator 10, top 12 |
-| insertion delay | <= 595 ps | 501.7 ps at SS, 322.6 ps at FF, flat | top 12, flat |
-| skew | <= 80 ps in a partition, <= 100 ps across | 41.4 ps (estimator) and 43.2 ps (slices), 53.2 ps in the top's own registers, 68.9 ps across the design at SS (65.5 ps at FF) | top 12, flat |
-| flat insertion against budget | within 25 ps | clock pins +20.1 ps (estimator), -7.8, +10.3, -7.8, +10.2 ps (slices); the top's own registers +0.2 ps against T | top 12, flat |
-| hold buffers | < 8% slice, < 10% elsewhere | 3.63% slice, 5.32% estimator, 5.15% top | slice 13, estimator 10, top 12 |
-| SLVT share | <= 32% of cells | 0% slice, 0% estimator, 9.3% top | as above |
-| outline | 2:1, fixed at RTL freeze | 373.68 x 186.84 um (69,818 um2); slice 138.24 x 78.30 um, estimator 74.304 x 182.52 um, each within its die-area goal | top 12, slice 13, estimator 10 |
+| setup at SS, 1.0 GHz | slack >= 0 at every level and flat | slice +7.7 ps, estimator +54.4 ps, top +16.6 ps; flat **-7.1 ps** (func, on `scan_out[3]`), +67.1 ps (shift) | slice 13, estimator 10, top 13, flat |
+| hold at SS and FF | slack >= 0 | slice +6.5 ps, estimator +9.6 ps, top +7.7 ps at FF; flat +1.1 ps at FF and +24.6 ps at SS, both modes | as above |
+| uncertainty, port budgets | 30/10 ps; 450, 550, 500 ps; APB 4.0 ns | from the mean clock arrival; sign-off's sdc check passes at every level | slice 13, estimator 10, top 13 |
+| insertion delay | <= 595 ps | 501.8 ps at SS, 321.7 ps at FF, flat | top 13, flat |
+| skew | <= 80 ps in a partition, <= 100 ps across | 41.4 ps (estimator) and 43.2 ps (slices), 53.3 ps in the top's own registers, 77.1 ps across the design at SS (67.1 ps at FF) | top 13, flat |
+| flat insertion against budget | within 25 ps | clock pins +17.2 ps (estimator), -14.2, +3.8, -14.2, +3.7 ps (slices); the top's own registers +0.2 ps against T | top 13, flat |
+| hold buffers | < 8% slice, < 10% elsewhere | 3.63% slice, 5.32% estimator, 5.15% top | slice 13, estimator 10, top 13 |
+| SLVT share | <= 32% of cells | 0% slice, 0% estimator, 9.4% top | as above |
+| outline | 2:1, fixed at RTL freeze | 373.68 x 186.84 um (69,818 um2); slice 138.24 x 78.30 um, estimator 74.304 x 182.52 um, each within its die-area goal | top 13, slice 13, estimator 10 |
 | utilization | 54% slice, 52% estimator | 54.27% and 52.07% on the routed layouts | slice 13, estimator 10 |
-| plain top channels | <= 12 um | 9.312 um | top 12 |
+| plain top channels | <= 12 um | 9.312 um | top 13 |
 | M6 left to the top over partitions | >= 1/3 of tracks | 38.6% slice, 38.0% estimator | slice 13, estimator 10 |
-| static IR drop | <= 3% (1.5% per level) | slice 0.50% VDD, 0.51% VSS; estimator 0.44%, 0.70%; top 1.20%, 1.10%; design sum 1.70% VDD, 1.80% VSS (`make check-ir-sum`) | slice 13, estimator 10, top 12 |
+| static IR drop | <= 3% (1.5% per level) | slice 0.50% VDD, 0.51% VSS; estimator 0.44%, 0.70%; top 1.20%, 1.10%; design sum 1.70% VDD, 1.80% VSS (`make check-ir-sum`) | slice 13, estimator 10, top 13 |
 | throughput | <= 3,840 cycles a 3,840-subcarrier symbol | 3,840 (`FIGURE symbol_cycles`) | bench, workload run |
 | latency port to accumulator write | <= 9 cycles | 8 cycles (edge 1 to edge 8) | `tests/accum` checks the write at edge 8 |
-| size | about 110,000 cells, 20 SRAMs | 122,534 at synthesis (4 x 18,749 slice, 16,690 estimator, 30,848 top); sign-off's size check passes at every level; 20 SRAMs | slice 13, estimator 10, top 12 |
+| size | about 110,000 cells, 20 SRAMs | 122,534 at synthesis (4 x 18,749 slice, 16,690 estimator, 30,848 top); sign-off's size check passes at every level; 20 SRAMs | slice 13, estimator 10, top 13 |
 | mutants | 85% and 70% (control) | top 93% and 95%; estimator 97% and 75% (65% by the top-level bench alone, which binds at a release); slice 93% and **60%** | sign-off, as above |
 | coverage | 90% lines and branches | top 100%; slice 98.8% and 98.4%; estimator 99.7% and 99.8% | sign-off, as above |
 | final-netlist bench | every run from random and all-ones starts | passes at every level | sign-off gatesim, as above |
-| DRC, LVS, routing | clean | pass at every level | slice 13, estimator 10, top 12 |
-| scan | 13 chains, shift of every chain | 5,856 bits through all 13 chains of the routed design pass | top 12 (`make scan-shift`) |
+| DRC, LVS, routing | clean | pass at every level | slice 13, estimator 10, top 13 |
+| scan | 13 chains, shift of every chain | 5,856 bits through all 13 chains of the routed design pass | top 13 (`make scan-shift`) |
 
 The top's cell count is more than twice the 12,000-cell estimate, almost
 all in the eight reference generators (2,396 cells each). The spine that
@@ -80,10 +81,14 @@ Open:
   (`runs/verify_mutants.rst`). At a release only the top-level bench counts,
   which leaves the estimator at 13 of 20 as well, so both partitions fail
   the release's mutant bar.
-* Flat setup at SS in the functional mode, -6.7 ps on `scan_out[3]` out of
-  `u_slice_1`. The slice's view reads its clock-to-output 15.5 ps faster
-  than the flat netlist, because the views do not see the BUFx2 that drives
-  the clock pins of slices 1 and 3 (`runs/release_1.0.rst`).
+* Flat setup at SS in the functional mode, -7.1 ps on `scan_out[3]` out of
+  `u_slice_1`. The slice's views are timed with a sharp edge at `clk`, and
+  flat timing reads the slice about 15 ps later behind the BUFx2 that the
+  top puts at its pin. SLVT pin drivers (top run 13) did not close it, and
+  stronger drivers trade it against hold at FF on `rpt_ready` into the
+  estimator (+1.1 ps). The next fix is views written with the pin driver's
+  edge and hold margin on `rpt_ready`, which needs a new top flow
+  (`runs/release_1.0.rst`).
 * The top's levels check, which waits on the slice.
 
 ## Building and testing
