@@ -502,9 +502,10 @@ transfers, and the few cycles in which it is not defined.
 output             value
 =================  =============================================================
 ``rd_data``        The word of the last answer. It changes only on edge t+2 of
-(slice)            a request and holds until the next answer. From edge F+1
-                   until the first answer after the reset it is not defined,
-                   because the reset loads it from a bank that is not read.
+(slice)            a request and holds until the next answer. On edges F+1 to
+                   R the reset loads it from a bank that is not read, so its
+                   value is not defined, and it holds that value from edge R
+                   until the first answer after the reset.
 ``rd_en``          1 for one cycle per request, only while ``st_readout`` is 1,
                    and 0 otherwise. The requests of a readout go in the order
                    bin 0 lane 0, bin 0 lane 1, bin 1 lane 0 and so on up to bin

@@ -391,11 +391,58 @@ est     ``igs_est_power.v:157``, reset term of    The open sums get no clock in 
 The outputs between transfers are held registers in this RTL (``rd_data``
 and the report output register are clock-gated, and ``rpt_data`` shows an old
 buffer entry when no beat is valid), so an extra bank read never reaches a
-pin. The slice's control bar cannot be met with this draw by any test at its
-pins, since all eight survivors are of the kinds above.
+pin. We concluded then that the slice's control bar could not be met with
+this draw by any test at its pins. The next section shows that this was wrong
+for the two reset survivors.
 
 Both benches pass in RTL from zero, all-ones and random register and memory
 contents, and also on the partitions' final netlists from all ones and three
 random starts (our own Verilator run on the netlists that sign-off
 flattened, since its gatesim check runs the top-level bench only). Not run:
 other mutant draws (``--seed``) and a full sign-off of either partition.
+
+``rd_data`` after a reset
+-------------------------
+
+The two reset survivors of the slice (``rd_pending`` and ``rd_en_q`` reset
+to 1) change ``rd_data`` after the reset, in the interval that the interface
+document left undefined. The value loaded there is undefined, because the
+reset loads ``rd_data`` on every edge from F+1 to R (its clock gate is forced
+open in reset) from a bank that is not read. What follows is defined,
+though. From edge R on, ``rd_pending`` is 0 until the first request, so the
+register holds the value of edge R until the first answer. We wrote that
+into the interface document ("Partition ports", outputs in every cycle) and
+added the check to ``slice_tb``: the bench records ``rd_data`` after edge R
+and compares it in every cycle up to the first answer (1,286 to 2,343 such
+cycles a run).
+
+With ``rd_pending`` reset to 1, ``rd_data`` loads once more on edge R+1, from
+the lane that ``rd_lane`` named at edge R, whose bank output differs from
+the other lane's. With ``rd_en_q`` reset to 1, the slice reads a bank in reset
+and loads ``rd_data`` on edge R+2 with the word of address 0 that the first
+clearing write replaces. Run against the tool's mutant builds, every one of
+the five runs catches both::
+
+    93 [+test=mixed +seed=1] ERROR edge 13: rd_data 9ea6c9b652d010fb after the reset, expected 3352bc6c4e2308f2 as on edge R
+    95 [+test=mixed +seed=1] ERROR edge 14: rd_data 0000000000000000 after the reset, expected 3352bc6c4e2308f2 as on edge R
+
+``signoff run signoff/igs_slice.toml --only bench,mutants`` (folder
+``build/exp/mut_slice``)::
+
+    PASS  bench        15 of 15 items passed, 153 s
+    FAIL  mutants      2 of 3 items passed, 261 s
+            fail pending/control: nothing fails under the pending row igs_slice:mutants:control: remove the row
+            note: control: 60.0% by the design's own bench alone, which is what binds at a release
+
+==================================  =========  =========  ====
+item                                before     after      bar
+==================================  =========  =========  ====
+``igs_slice`` mutants, all          28 of 30   28 of 30   26
+``igs_slice`` mutants, control      12 of 20   14 of 20   14
+==================================  =========  =========  ====
+
+The pending row of the slice's control mutants is removed. Six control
+survivors remain (``igs_slice_lane.v:50`` and ``:171``, ``igs_accum.v:88``,
+``:178``, ``:191`` and ``:207``), each of the kinds in the table above. At a
+release the top-level bench alone counts, and there the slice stays at 60%.
+
