@@ -11,7 +11,7 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,outline.tcl pins.tcl floorplan_pos
 	scan_swap.tcl macro_place.tcl pdn.tcl m6_bands.tcl)
 PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_report.tcl)
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl leaf_centering.tcl)
-VIEW_SCRIPTS = $(addprefix flow/scripts/,views.tcl abstract.tcl timing_model.tcl)
+VIEW_SCRIPTS = $(addprefix flow/scripts/,view_setup.tcl clock_entry.tcl views.tcl abstract.tcl timing_model.tcl)
 CHECK_SCRIPTS = $(addprefix scripts/,check_floorplan.tcl check_hold_buffers.tcl check_slvt.tcl \
 	check_clock_tree.tcl)
 
@@ -76,17 +76,21 @@ build/flow/$(1)/results/asap7/$(1)/base/6_final.gds: build/flow/$(1)/results/asa
 	$$($(1)_FLOW) do-finish
 	$$($(1)_FLOW) do-gds
 
-# Views for the top: Liberty at SS, TT and FF, each corner in a session of
-# its own, the LEF abstract and the GDS
+# Views for the top: the clock edge and insertion at the clk pin, then
+# Liberty with that edge, at SS, TT and FF, each in a session of its own, the
+# LEF abstract and the GDS
 $(TOP_VIEWS)/$(1).done: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds \
 		$(VIEW_SCRIPTS) constraints/$(1).sdc
 	@mkdir -p $(TOP_VIEWS)
 	for corner in slow typical fast; do \
-		env VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_FOLDER=$(TOP_VIEWS) \
-			VIEW_ODB=$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef \
-			VIEW_SDC=constraints/$(1).sdc FLOW_HOME=$(FLOW_HOME) \
-			openroad -exit -no_splash -threads $(NUM_CORES) -log $(TOP_VIEWS)/$(1)_$$$$corner.log \
-			flow/scripts/views.tcl > /dev/null || exit 1; \
+		for step in clock_entry views; do \
+			env VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_FOLDER=$(TOP_VIEWS) \
+				VIEW_ODB=$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef \
+				VIEW_SDC=constraints/$(1).sdc FLOW_HOME=$(FLOW_HOME) \
+				openroad -exit -no_splash -threads $(NUM_CORES) \
+				-log $(TOP_VIEWS)/$(1)_$$$${corner}_$$$$step.log \
+				flow/scripts/$$$$step.tcl > /dev/null || exit 1; \
+		done; \
 	done
 	env VIEW_LEVEL=$(1) VIEW_FOLDER=$(TOP_VIEWS) VIEW_ODB=$$($(1)_RESULTS)/6_final.odb \
 		openroad -exit -no_splash -log $(TOP_VIEWS)/$(1)_abstract.log \

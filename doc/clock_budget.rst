@@ -56,14 +56,21 @@ to, say, 240 to 285 ps with a mean of 262 ps. Its pin budget is then
 Budgets
 -------
 
-The internal insertion I(p) is measured on each routed partition by the
-script that writes its timing views, at SS with the partition's extracted
-parasitics, from its ``clk`` pin to every flip-flop and SRAM clock pin. The
-pin is driven by a BUFx4_ASAP7_75t_L, the cell that the top's tree first
-puts at every partition pin. (Its trim later sets a BUFx2 at every slice pin,
-whose slower edge the views do not see; see the release record.) The
-top's tree script reads I(p) from the views folder, so the budgets below
-follow the partitions whenever they are rebuilt.
+The internal insertion I(p) is measured on each routed partition ahead of
+its timing views, at SS with the partition's extracted parasitics, from its
+``clk`` pin to every flip-flop and SRAM clock pin. The pin is driven by a
+BUFx4_ASAP7_75t_L, the weakest driver that the top's tree may put at a
+partition pin. The same session records the edge that this driver gives at
+the pin (36.3 ps at SS and 19.8 ps at FF for the slice, 38.4 and 20.9 ps for
+the estimator), and the views are written with that input transition at
+``clk``. The edge matters because the partition's root buffer, and so every
+arc of the view, slows with it. Timed with a sharp edge, the slice's view read
+its clock to ``scan_out[1]`` 14 ps early against the BUFx2 that the top's
+trim had set at the slice pins (release 1.0). A stronger driver at the pin
+gives a sharper edge, so the partition's arcs then come a few picoseconds
+earlier than its view says. The top's tree script reads I(p) from the views
+folder, so the budgets below follow the partitions whenever they are
+rebuilt.
 
 ====================================  =========  =========  ==========
 figure (SS)                           slice      estimator  top branch
@@ -103,8 +110,10 @@ project's own script, on both sides of the builder:
   chain of BUFx4 buffers placed in the spine next to the pin. The chain grows
   one buffer at a time until the pin's arrival reaches B(p), and keeps
   whichever length lands nearer. After legalization the buffer next to the
-  pin takes the drive strength that lands the pin nearest B(p), since one
-  BUFx4 step is 15 to 20 ps.
+  pin takes the drive strength from BUFx4 to BUFx12f that lands the pin
+  nearest B(p), since one BUFx4 step is 15 to 20 ps, and the buffer ahead of
+  it, where the chain has one, then does the same from BUFx2 to BUFx12f.
+  The pin driver never goes below a BUFx4, the driver that the views assume.
 * The builder balances gated branches against free ones coarsely. Each leaf
   net whose earliest flip-flop is more than 40 ps ahead of the latest one gets
   a buffer at its head, in rounds, unless that would make it the latest. A

@@ -379,17 +379,17 @@ estimate_parasitics -placement
 
 # Tap trim
 # A BUFx4 step is 15 to 20 ps, and legalization moves the chains a little.
-# The buffer next to each partition pin takes whichever drive strength
-# lands its pin nearest the budget.
-foreach name [dict keys $budgets] {
-    set buffer [$block findInst "clock_${name}_buffer_0"]
-    if {$buffer eq "NULL"} continue
-    set pin [sta::find_pin "$name/clk"]
-    set budget [dict get $budgets $name]
+# The buffer next to each partition pin keeps at least a BUFx4's drive,
+# because the partitions' views are timed with the edge of a BUFx4 at their
+# clk pin, and a weaker driver would make every path through the partition
+# later than its view. It takes the strength that lands the pin nearest the
+# budget, and then the buffer ahead of it, if any, does the same at any
+# strength.
+proc igs_trim {buffer pin budget candidates} {
+    set db [ord::get_db]
     set best_master [$buffer getMaster]
     set best [expr {abs([igs_arrival $pin] - $budget)}]
-    foreach candidate {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
-            BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+    foreach candidate $candidates {
         $buffer swapMaster [$db findMaster $candidate]
         estimate_parasitics -placement
         set off [expr {abs([igs_arrival $pin] - $budget)}]
@@ -399,8 +399,24 @@ foreach name [dict keys $budgets] {
         }
     }
     $buffer swapMaster $best_master
-    utl::info FLW 784 [format "Clock tree: %s tap ends on %s, %.1f ps from its budget" \
-        $name [$best_master getName] $best]
+    estimate_parasitics -placement
+    return [list [$best_master getName] $best]
+}
+set pin_drivers {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set chain_buffers [concat BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L $pin_drivers]
+foreach name [dict keys $budgets] {
+    set buffer [$block findInst "clock_${name}_buffer_0"]
+    if {$buffer eq "NULL"} continue
+    set pin [sta::find_pin "$name/clk"]
+    set budget [dict get $budgets $name]
+    lassign [igs_trim $buffer $pin $budget $pin_drivers] driver off
+    set ahead [$block findInst "clock_${name}_buffer_1"]
+    set ahead_master none
+    if {$ahead ne "NULL"} {
+        lassign [igs_trim $ahead $pin $budget $chain_buffers] ahead_master off
+    }
+    utl::info FLW 784 [format "Clock tree: %s tap ends on %s after %s, %.1f ps from its budget" \
+        $name $driver $ahead_master $off]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -66,27 +66,6 @@ utl::info FLW 791 [format "ECO: setup %.1f ps, hold %.1f ps before" [eco_slack m
 set swapped_total 0
 set kept {}
 
-# Partition clock pin drivers
-# The partitions' views are timed with a sharp edge at their clk pin, and the
-# tree's trim leaves a BUFx2 at every slice pin. Its slow edge made flat
-# timing read slice 1's clock to scan_out[1] 15.5 ps later than the view
-# (release 1.0), so these drivers go to their SLVT twin, a same-footprint swap.
-set pin_drivers {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver [$driver getInst]
-    set name [[$driver getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
-    set twin [$db findMaster ${stem}SL]
-    if {$twin eq "NULL"} continue
-    lappend kept [list $driver [$driver getMaster]]
-    $driver swapMaster $twin
-    lappend pin_drivers [$driver getName]
-}
-utl::info FLW 801 [format "ECO: %d partition clock pin drivers to SLVT (%s), setup %.1f ps, hold %.1f ps" \
-    [llength $pin_drivers] [join $pin_drivers ", "] [eco_slack max] [eco_slack min]]
 for {set round 1} {$round <= 8} {incr round} {
     set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 400 -endpoint_path_count 1]
     if {![llength $paths]} break
