@@ -94,16 +94,6 @@ ci:
 signoff-top: $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/igs_top.toml -j $(TOP_SIGNOFF_JOBS)
 
-# Every figure of the three sign-off runs, one row each, as runs/signoff.csv
-SIGNOFF_RUNS ?= build/signoff
-.PHONY: figures
-figures:
-	python3 -c 'import json; print("name,figure,value"); \
-		[print(f"{level},{name},{value:g}") for level in ("igs_est", "igs_slice", "igs_top") \
-		for name, value in sorted(json.load(open(f"$(SIGNOFF_RUNS)/{level}/report.json"))["figures"].items())]' \
-		> runs/signoff.csv.tmp
-	mv runs/signoff.csv.tmp runs/signoff.csv
-
 # Project checks of the routed top, one line each
 build/check/igs_top_final.log: $(TOP_RESULTS)/6_final.gds scripts/check_top.tcl \
 		scripts/check_hold_buffers.tcl scripts/check_slvt.tcl

@@ -111,7 +111,6 @@ and Python 3 with NumPy.
 | `make flat-timing` | flat timing over both levels at SS and FF in both modes |
 | `make check-ir-sum` | the top's IR drop plus each partition's, per rail |
 | `make picture-top` | pictures of the placed and the routed top |
-| `make figures` | every figure of the three sign-off runs as `runs/signoff.csv` |
 | `tb/run_bench.sh` | the twelve bench runs in Verilator |
 | `python3 model/check_model.py` | the reference model's own tests |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
