@@ -45,7 +45,8 @@ are from each run's ``signoff run`` (run 11: the flow's final report, the
 sign-off run was stopped). A dash marks a figure that was not kept. Slice
 run 13 and estimator run 10 came from the first clean rebuild (commits
 5eb4498 and f242499), and the clean rebuild of release 1.0 at commit 31680f4
-repeated both figure for figure. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
+repeated both figure for figure, as did the rebuild of top run 14 at commit
+196a78c. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
 Estimator run 9 predates the shift-mode constraints of commit 0e9a490, so
 run 10 differs from it in placement and repair.
 
@@ -70,6 +71,9 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 12   igs_top  clock tree    0         0         +14.9     not run   not run  -           -
 12   igs_top  final         +9.5      0         +7.7      0         pass     4,720       39,134
 13   igs_top  final         +16.6     0         +7.7      0         pass     4,720       39,134
+14   igs_top  clock tree    0         0         +14.9     not run   not run  -           -
+14   igs_top  global route  +15.1     0         +15.0     0         0        -           -
+14   igs_top  final         +5.2      0         +5.9      0         pass     4,720       39,134
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
@@ -105,6 +109,10 @@ Records:
   13, estimator run 10 and top run 13 (run 12 with the partitions' clock pin
   drivers on SLVT), with its verdicts, flat timing and the timed
   alternatives for the one flat miss (``release_1.0.rst``)
+* Top, run 14: the partition views timed with the edge of the top's pin
+  driver, the clean rebuild at commit 196a78c with every level's sign-off
+  passing, and its flat timing, which misses by less than 0.05 ps on
+  ``scan_out[3]`` (``igs_top_run14.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)
