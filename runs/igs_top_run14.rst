@@ -95,7 +95,10 @@ So every level signs off on the rebuild's databases, but not in one
 unbroken ``make signoff``: the partitions' second runs were started by hand
 after the record file was put right (commit 0f0ff61). ``make figures`` is
 removed, and the top's figures were recorded with ``--record`` in a run of
-their own (``build/signoff-record/igs_top``).
+their own on the same database (``build/signoff-record/igs_top``), which
+also passed::
+
+    SIGNOFF PASS igs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ===========================  ==============  ==============
 figure (top sign-off)        run 13          run 14

@@ -29,16 +29,16 @@ igs_slice,timed_endpoints,6993
 igs_slice,wire_length_um,99295
 igs_top,bench_symbol_cycles,3840
 igs_top,bench_workload_end_ns,51994
-igs_top,cell_area_um2,4804.97
+igs_top,cell_area_um2,4720.38
 igs_top,core_area_um2,69414.8
 igs_top,die_area_um2,69818.4
 igs_top,excepted_endpoints,2912
 igs_top,exceptions,8
-igs_top,hold_slack_ns,0.006709
+igs_top,hold_slack_ns,0.005911
 igs_top,max_delays_ns,1
 igs_top,period_ns,1
-igs_top,power_mw,154.003
-igs_top,setup_slack_ns,0.001119
+igs_top,power_mw,152.974
+igs_top,setup_slack_ns,0.005201
 igs_top,synth_cells,30848
 igs_top,timed_endpoints,12021
-igs_top,wire_length_um,222431
+igs_top,wire_length_um,221061
