@@ -160,6 +160,16 @@ Partition pins sit on the edge that faces their partner: the slices' pins on
 M5 along their interface edge, the estimator's on M4 along its west edge and
 its report pins on M6 along its east edge, in its own tracks.
 
+The scan outputs of slices 1 and 3 leave their slices about 70 um east of the
+middle channel, so their nets run west along the spine and down the channel
+to the south pins, about 180 um. The repair after global routing buffers such
+a net along its global route, which crosses slice 3, and legalizes those
+buffers into the nearest free rows. In top run 14 that sent the chain to
+``scan_out[3]`` through the east channel (285 um). The top's flow therefore
+lays out again, after global routing, every chain to a north or south output
+that runs more than a fifth longer than the way through the spine and the
+port's channel (``flow/igs_top/port_chains.tcl``).
+
 M6 reservation
 --------------
 

@@ -44,7 +44,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS)
 	$(TOP_FLOW) clean_cts
 	$(TOP_FLOW) do-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb flow/igs_top/port_chains.tcl
 	$(TOP_FLOW) clean_route
 	$(TOP_FLOW) do-route
 

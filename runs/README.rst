@@ -46,7 +46,7 @@ sign-off run was stopped). A dash marks a figure that was not kept. Slice
 run 13 and estimator run 10 came from the first clean rebuild (commits
 5eb4498 and f242499), and the clean rebuild of release 1.0 at commit 31680f4
 repeated both figure for figure, as did the rebuild of top run 14 at commit
-196a78c. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
+196a78c and the unbroken ``make all`` at commit 999afaa. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
 Estimator run 9 predates the shift-mode constraints of commit 0e9a490, so
 run 10 differs from it in placement and repair.
 
@@ -74,6 +74,7 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 14   igs_top  clock tree    0         0         +14.9     not run   not run  -           -
 14   igs_top  global route  +15.1     0         +15.0     0         0        -           -
 14   igs_top  final         +5.2      0         +5.9      0         pass     4,720       39,134
+15   igs_top  final         +17.4     0         +7.3      0         pass     4,720       39,134
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
@@ -113,6 +114,10 @@ Records:
   driver, the clean rebuild at commit 196a78c with every level's sign-off
   passing, and its flat timing, which misses by less than 0.05 ps on
   ``scan_out[3]`` (``igs_top_run14.rst``)
+* Top, run 15: the unbroken ``make all`` at commit 999afaa, in which every
+  level signed off and flat setup missed by -0.0 ps; the port chains laid
+  out again after global routing, the ECO's slew swaps, and flat timing
+  passing at SS and FF in both modes (``igs_top_run15.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)

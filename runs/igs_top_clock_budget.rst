@@ -4,9 +4,9 @@ Top clock budget and flat timing
 ``make flat-timing`` reads the final netlists of all three levels and the
 parasitics that each level's sign-off run extracted, links the top with all
 five partition copies, and times it in sta with the top's constraints, at SS
-and FF, in the functional and the shift mode. The figures of top run 14,
-the latest, with its boundary table, are in the record of that run. The
-first section here gives the figures of release 1.0 (top run 13 with slice run 13 and estimator run 10,
+and FF, in the functional and the shift mode. The figures of top runs 14
+and 15, each with its boundary table, are in the records of those runs
+(run 15 is the latest). The first section here gives the figures of release 1.0 (top run 13 with slice run 13 and estimator run 10,
 ``build/check/`` of the clean rebuild at commit 31680f4). The sections after
 it are for top run 10 (commit 0e9a490 for its scripts) with slice run 12 and
 estimator run 9 (``build/flat10/``), with run 9 for comparison. The

@@ -105,6 +105,11 @@ export HOLD_SLACK_MARGIN = 15
 # setup repair and ECO close to this margin, in ps.
 export SETUP_SLACK_MARGIN = 15
 
+# Routing
+# Port chains that the repair after global routing sent round a partition are
+# laid out again through the spine and the port's channel (port_chains.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/port_chains.tcl
+
 # Final report, with the timing ECO on the routed database ahead of it
 # (eco.tcl). The ECO may raise SLVT to this share of the cells, in %, and
 # works on every path within the setup margin.

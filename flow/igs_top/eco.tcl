@@ -118,6 +118,42 @@ for {set round 1} {$round <= 8} {incr round} {
     utl::info FLW 793 [format "ECO round %d: %d failing paths, %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
         $round [llength $paths] [llength $swapped] $setup $hold]
 }
+
+# Drivers near the slew limit
+# A long net can come out of detailed routing slower than the repair after
+# global routing saw it (top run 15: input173, the BUFx2 of scan_in[3], drove
+# u_slice_1 across slice 3 at 331 ps against 320 ps). A driver within a tenth
+# of the limit moves to its SLVT twin, unless that leaves hold negative.
+set slew_limit [expr {0.9 * [sta::max_slew_check_limit]}]
+set slow_drivers {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_limit} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} continue
+    set twin [$db findMaster ${stem}SL]
+    if {$twin eq "NULL"} continue
+    lappend slow_drivers [list $inst [$inst getMaster] [get_full_name $pin] $slew]
+    $inst swapMaster $twin
+}
+if {[eco_slack min] < $hold_floor} {
+    foreach entry $slow_drivers {
+        lassign $entry inst old
+        $inst swapMaster $old
+    }
+    utl::info FLW 796 [format "ECO: %d slew swaps undone, hold at %.1f ps" [llength $slow_drivers] [eco_slack min]]
+} else {
+    foreach entry $slow_drivers {
+        lassign $entry inst old pin slew
+        utl::info FLW 797 [format "ECO: %s to SLVT for its slew of %.1f ps, now %.1f ps" $pin $slew \
+            [get_property [get_pins $pin] slew_max]]
+    }
+    incr swapped_total [llength $slow_drivers]
+    lappend kept {*}$slow_drivers
+}
+
 lassign [eco_cell_counts] cells slvt
 utl::info FLW 794 [format "ECO: %d cells to SLVT in all, SLVT %d of %d cells (%.1f%%), setup %.1f ps, hold %.1f ps" \
     $swapped_total $slvt $cells [expr {100.0 * $slvt / $cells}] [eco_slack max] [eco_slack min]]

@@ -13,44 +13,47 @@ hardened partitions, and the top (`igs_top`) that holds the input registers,
 the reference generators, the window sequencer and the APB register file.
 There are 20 SRAM macros.
 
-![Routed top of top run 14 from its merged GDS: four slices in two rows about the spine, the estimator on the east side, SRAMs in yellow, M1 to M4](runs/igs_top_route.png)
+![Routed top of top run 15 from its merged GDS: four slices in two rows about the spine, the estimator on the east side, SRAMs in yellow, M1 to M4](runs/igs_top_route.png)
 
 ## Targets and measured results
 
-The figures below come from `make all` at commit `196a78c`, run from a fresh
-clone with an empty `build/` and `NUM_CORES=7` (`runs/igs_top_run14.rst`):
-slice run 13 and estimator run 10, which the rebuild repeated figure for
-figure, top run 14, each level's full `signoff run`, and "flat" from
-`make flat-timing` over all three levels. The partitions' sign-off in that
-run failed on sign-off's record check alone, because `runs/signoff.csv` held
-figures that sign-off does not record. Their figures and verdicts are from
-the sign-off runs repeated on the same databases once the file was put right
-(commit `0f0ff61`). Slack figures rest on the fakeram views, which have a
-typical corner only, so they are estimates.
+The partitions' figures come from `make all` at commit `999afaa`, run from a
+fresh clone with an empty `build/` and `NUM_CORES=7`, without a break: slice
+run 13 and estimator run 10, which it repeated figure for figure, each with
+its full `signoff run`. The top's figures come from top run 15
+(`runs/igs_top_run15.rst`): the flow's route and finish stages with the
+scripts of this commit, at `NUM_CORES=7`, on the tree database of that
+`make all` (nothing ahead of the route stage changed, and the tree and
+global-route databases of that run are the same files as those of run 14),
+then the top's full `signoff run` and the project's checks.
+"flat" is `scripts/flat_timing.tcl` over run 15 and the partitions' runs.
+One `make signoff` from a clean checkout of this commit has not been run.
+Slack figures rest on the fakeram views, which have a typical corner only,
+so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz | slack >= 0 at every level and flat | slice +7.7 ps, estimator +54.4 ps, top +5.2 ps; flat **-0.0 ps** (func, on `scan_out[3]`, under 0.05 ps), +64.9 ps (shift) | slice 13, estimator 10, top 14, flat |
-| hold at SS and FF | slack >= 0 | slice +6.5 ps, estimator +9.6 ps, top +5.9 ps at FF; flat +1.4 ps at FF and +25.1 ps at SS, both modes | as above |
-| uncertainty, port budgets | 30/10 ps; 450, 550, 500 ps; APB 4.0 ns | from the mean clock arrival; sign-off's sdc check passes at every level | slice 13, estimator 10, top 14 |
-| insertion delay | <= 595 ps | 499.9 ps at SS, 321.2 ps at FF, flat | top 14, flat |
-| skew | <= 80 ps in a partition, <= 100 ps across | 41.4 ps (estimator) and 43.5 ps (slices), 53.3 ps in the top's own registers, 76.1 ps across the design at SS (66.7 ps at FF) | top 14, flat |
-| flat insertion against budget | within 25 ps | clock pins +18.3 ps (estimator), -12.0, +5.4, -12.0, +5.4 ps (slices); the top's own registers -1.6 ps against T | top 14, flat |
-| hold buffers | < 8% slice, < 10% elsewhere | 3.63% slice, 5.32% estimator, 5.15% top | slice 13, estimator 10, top 14 |
+| setup at SS, 1.0 GHz | slack >= 0 at every level and flat | slice +7.7 ps, estimator +54.4 ps, top +17.4 ps; flat +11.0 ps (func), +67.6 ps (shift) | slice 13, estimator 10, top 15, flat |
+| hold at SS and FF | slack >= 0 | slice +6.5 ps, estimator +9.6 ps, top +7.3 ps at FF; flat +2.6 ps at FF and +24.8 ps at SS, both modes | as above |
+| uncertainty, port budgets | 30/10 ps; 450, 550, 500 ps; APB 4.0 ns | from the mean clock arrival; sign-off's sdc check passes at every level | slice 13, estimator 10, top 15 |
+| insertion delay | <= 595 ps | 498.2 ps at SS, 319.7 ps at FF, flat | top 15, flat |
+| skew | <= 80 ps in a partition, <= 100 ps across | 41.4 ps (estimator) and 43.5 ps (slices), 51.4 ps in the top's own registers, 75.0 ps across the design at SS (65.6 ps at FF) | top 15, flat |
+| flat insertion against budget | within 25 ps | clock pins +16.6 ps (estimator), -12.4, +3.7, -12.5, +3.6 ps (slices); the top's own registers -2.3 ps against T | top 15, flat |
+| hold buffers | < 8% slice, < 10% elsewhere | 3.63% slice, 5.32% estimator, 5.15% top | slice 13, estimator 10, top 15 |
 | SLVT share | <= 32% of cells | 0% slice, 0% estimator, 9.4% top | as above |
-| outline | 2:1, fixed at RTL freeze | 373.68 x 186.84 um (69,818 um2); slice 138.24 x 78.30 um, estimator 74.304 x 182.52 um, each within its die-area goal | top 14, slice 13, estimator 10 |
+| outline | 2:1, fixed at RTL freeze | 373.68 x 186.84 um (69,818 um2); slice 138.24 x 78.30 um, estimator 74.304 x 182.52 um, each within its die-area goal | top 15, slice 13, estimator 10 |
 | utilization | 54% slice, 52% estimator | 54.27% and 52.07% on the routed layouts | slice 13, estimator 10 |
-| plain top channels | <= 12 um | 9.312 um | top 14 |
+| plain top channels | <= 12 um | 9.312 um | top 15 |
 | M6 left to the top over partitions | >= 1/3 of tracks | 38.6% slice, 38.0% estimator | slice 13, estimator 10 |
-| static IR drop | <= 3% (1.5% per level) | slice 0.50% VDD, 0.51% VSS; estimator 0.44%, 0.70%; top 1.20%, 1.10%; design sum 1.70% VDD, 1.80% VSS (`make check-ir-sum`) | slice 13, estimator 10, top 14 |
+| static IR drop | <= 3% (1.5% per level) | slice 0.50% VDD, 0.51% VSS; estimator 0.44%, 0.70%; top 1.20%, 1.10%; design sum 1.70% VDD, 1.80% VSS (`make check-ir-sum`) | slice 13, estimator 10, top 15 |
 | throughput | <= 3,840 cycles a 3,840-subcarrier symbol | 3,840 (`FIGURE symbol_cycles`) | bench, workload run |
 | latency port to accumulator write | <= 9 cycles | 8 cycles (edge 1 to edge 8) | `tests/accum` checks the write at edge 8 |
-| size | about 110,000 cells, 20 SRAMs | 122,534 at synthesis (4 x 18,749 slice, 16,690 estimator, 30,848 top); sign-off's size check passes at every level; 20 SRAMs | slice 13, estimator 10, top 14 |
+| size | about 110,000 cells, 20 SRAMs | 122,534 at synthesis (4 x 18,749 slice, 16,690 estimator, 30,848 top); sign-off's size check passes at every level; 20 SRAMs | slice 13, estimator 10, top 15 |
 | mutants | 85% and 70% (control) | top 93% and 95%; estimator 97% and 75%; slice 93% and 70% (both partitions 60% and 65% by the top-level bench alone, which binds at a release) | sign-off, as above |
 | coverage | 90% lines and branches | top 100%; slice 98.8% and 98.4%; estimator 99.7% and 99.8% | sign-off, as above |
 | final-netlist bench | every run from random and all-ones starts | passes at every level | sign-off gatesim, as above |
-| DRC, LVS, routing | clean | pass at every level | slice 13, estimator 10, top 14 |
-| scan | 13 chains, shift of every chain | 5,856 bits through all 13 chains of the routed design pass | top 14 (`make scan-shift`) |
+| DRC, LVS, routing | clean | pass at every level | slice 13, estimator 10, top 15 |
+| scan | 13 chains, shift of every chain | 5,856 bits through all 13 chains of the routed design pass | top 15 (`scripts/scan_shift.py`) |
 
 The top's cell count is more than twice the 12,000-cell estimate, almost
 all in the eight reference generators (2,396 cells each). The spine that
@@ -60,40 +63,40 @@ document).
 
 ## What is closed and what is open
 
-**The design is not signed off.** Every level gives SIGNOFF PASS on the
-databases of the rebuild at commit `196a78c` (slice 29 checks passed,
-estimator 29, top 30, the top's levels check included), and so do all the
-project's checks but flat timing. Flat setup misses by less than 0.05 ps on
-one path, and the partitions' passing runs were started by hand after the
-record file was put right, so one unbroken `make signoff` with every level
-passing has not been run yet. `signoff/pending` lists every open item with
-its figure.
+**The design is not signed off**, because the one `make signoff` from a clean
+checkout that would sign it off has not been run at this commit. Every level
+gives SIGNOFF PASS, and every project check passes, flat timing included, on
+the databases named above. `signoff/pending` lists what is open.
 
-Closed in this rebuild:
+Closed in this round:
 
-* The slice's control mutants, now 14 of 20 against 14. The interface
-  document says that `rd_data` holds, from the last edge of a reset until the
-  first answer, the word that the reset loaded, and the slice bench checks
-  it in every such cycle, which catches the two reset survivors
-  (`runs/verify_mutants.rst`). With it the slice and then the top's levels
-  check pass.
-* The partition views are timed with the edge of the top's pin driver, a
-  BUFx4 or stronger, which took the flat miss on `scan_out[3]` from -7.1 to
-  -0.0 ps (`runs/igs_top_run14.rst`).
+* `make all` at commit `999afaa` ran from a fresh clone without a break, and
+  every level signed off in it (slice 29 checks passed, estimator 29, top 30
+  with the levels check). Its one miss was flat setup, -0.0 ps on
+  `scan_out[3]`, as in run 14.
+* That miss came from the path, not only from the output delay's reference.
+  The repair after global routing had legalized the buffers of the chain
+  from `u_slice_1` to `scan_out[3]` into the east channel, 285 um of wire
+  against 181 um through the spine and the middle channel. The top's flow
+  now lays out such chains again before detailed routing
+  (`flow/igs_top/port_chains.tcl`). Flat setup out of `u_slice_1` went from
+  -0.0 to +116.2 ps, and the top's own setup from +5.2 to +17.4 ps
+  (`runs/igs_top_run15.rst`).
+* The new routing pushed the scan input buffer of `scan_in[3]` to 331 ps of
+  slew against 320 ps. The top's ECO now moves drivers within a tenth of the
+  slew limit to their SLVT twin (three cells in run 15).
 
 Open:
 
-* Flat setup at SS in the functional mode, -0.0 ps on `scan_out[3]` out of
-  `u_slice_1`, after three attempts. The arrival now matches the top's own
-  timing through the slice's view within 1 ps, and the top signs off at
-  +5.2 ps. The output delay counts from a register near the design's mean
-  clock arrival, and flat timing, which also sees the partitions' registers,
-  takes one 6.2 ps earlier than the top does. The top's ECO can swap no
-  further cell on the path.
+* One `make signoff` from a clean checkout of this commit. Nothing ahead of
+  the top's route stage changed, so it should repeat the partitions and the
+  top's tree of the run at `999afaa` and then run 15.
+* The input chains of `scan_in[2]` and `scan_in[3]` have the same fault as
+  the output chains (a port buffer placed 74 um from its port, driving its
+  slice alone across slice 3). They pass on slew with the SLVT swap, with
+  34 ps to spare, but the step after global routing does not lay them out.
 * At a release only the top-level bench counts for the partitions' mutants,
   so both miss the release's control bar (60% and 65%).
-* One `make signoff` from a clean checkout with the corrected record file,
-  which should then pass at every level but flat timing.
 
 ## Building and testing
 
