@@ -117,6 +117,10 @@ needs no new wires, and undoes that if hold goes negative::
     [INFO FLW-0797] ECO: place15209/Y to SLVT for its slew of 300.1 ps, now 257.3 ps
     [INFO FLW-0794] ECO: 72 cells to SLVT in all, SLVT 3677 of 39134 cells (9.4%), setup 17.4 ps, hold 7.8 ps
 
+``input172`` is the buffer of ``scan_in[2]``, which reaches ``u_slice_1``'s
+``scan_in[0]`` the same way, and ``place15209`` the BUFx2 that fans the
+estimator's ``rd_en`` out to the four slices.
+
 The input chains of ``scan_in[2]`` and ``scan_in[3]`` have the same cause as
 the output chains, a port buffer placed far from its port, but the step after
 global routing handles only outputs. An input chain of one buffer cannot be

@@ -34,11 +34,11 @@ igs_top,core_area_um2,69414.8
 igs_top,die_area_um2,69818.4
 igs_top,excepted_endpoints,2912
 igs_top,exceptions,8
-igs_top,hold_slack_ns,0.005911
+igs_top,hold_slack_ns,0.00732
 igs_top,max_delays_ns,1
 igs_top,period_ns,1
-igs_top,power_mw,152.974
-igs_top,setup_slack_ns,0.005201
+igs_top,power_mw,152.975
+igs_top,setup_slack_ns,0.017373
 igs_top,synth_cells,30848
 igs_top,timed_endpoints,12021
-igs_top,wire_length_um,221061
+igs_top,wire_length_um,220467
