@@ -4,10 +4,9 @@ Integration notes
 The interference group sounding engine (``igs_top``) is one hard macro of
 373.68 x 186.84 um in ASAP7, with two clocks, two asynchronous resets and four
 functional interfaces. The behavior at the ports is defined in the
-"Interface" document. The figures here come from release 1.0, the clean
-rebuild of commit 31680f4 (top run 13 with slice run 13 and estimator run
-10). Release 1.0 is routed but not signed off (see the README and `Open
-items`_), and every SRAM timing in it rests on typical-only views.
+"Interface" document. The figures here come from the sign-off build of
+commit c8701dd (top run 15 with slice run 13 and estimator run 10), in which
+every level signs off. Every SRAM timing in it rests on typical-only views.
 
 Clocks
 ------
@@ -33,17 +32,18 @@ shift.
 =========================================  ===============  ===============
 arrival after the ``clk`` pin              SS               FF
 =========================================  ===============  ===============
-top's own registers, mean (deliver early   470.2 ps         284.5 ps
+top's own registers, mean (deliver early   467.7 ps         282.6 ps
 by this)
-estimator registers (report outputs),      467.5 ps         300.2 ps
+estimator registers (report outputs),      467.4 ps         298.3 ps
 mean
-every register of the block                424.7 to         254.6 to
-                                           501.8 ps         321.7 ps
-skew across the block                      77.1 ps          67.1 ps
+every register of the block                423.3 to         254.1 to
+                                           498.2 ps         319.7 ps
+skew across the block                      75.0 ps          65.6 ps
 =========================================  ===============  ===============
 
-These come from flat timing of release 1.0 over both levels. At TT the top's
-sign-off run gives a mean arrival of 351.7 ps at its own registers. The method
+These come from flat timing of the sign-off build over both levels. At TT
+the top's sign-off run gives a mean arrival of 349.5 ps at its port
+registers. The method
 and the per-partition budgets are in the "Clock latency budget" document.
 
 If the chip delivers ``clk`` early by more than the mean arrival, by a margin
@@ -54,7 +54,7 @@ the SS figure but stays 470 ps early at FF takes 186 ps from the hold margin
 of every output at FF.
 
 The APB budgets count from the mean arrival of ``pclk`` at the bridge
-registers, 67.3 ps at SS, 51.4 ps at TT and 42.3 ps at FF (release 1.0). The
+registers, 67.3 ps at SS, 51.4 ps at TT and 42.3 ps at FF (the sign-off build). The
 budgets are 4.0 ns, so ``pclk`` needs no early delivery.
 
 Port timing
@@ -134,9 +134,8 @@ The stream input registers sit right at the west pins, and the report output
 registers at the east pins. ``rpt_ready`` is the one input that is not
 registered at the pin. It drives the enable of the report output register,
 because a registered ready would lose or repeat a beat, so the sink should
-drive it from a register. In the top's own sign-off of release 1.0 every
-port budget is met at SS, TT and FF in both modes. Flat timing misses one,
-``scan_out[3]`` in the functional mode by 7.1 ps (see `Open items`_).
+drive it from a register. In the top's own sign-off every port budget is met
+at SS, TT and FF in both modes, and flat timing meets every one of them.
 
 Resets
 ------
@@ -192,16 +191,17 @@ clocks run at the shift rate or are stopped.
 ==========  ==========================  =====  ========  ===========
 top chain   owner                       clock  length    run
 ==========  ==========================  =====  ========  ===========
-0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 13
-1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 13
-8           estimator chain 0           clk    1,056     top run 13
-9           estimator chain 1           clk    1,055     top run 13
-10, 11      top                         clk    1,219     top run 13
-12          top (APB bridge)            pclk   75        top run 13
+0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 15
+1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 15
+8           estimator chain 0           clk    1,056     top run 15
+9           estimator chain 1           clk    1,055     top run 15
+10, 11      top                         clk    1,219     top run 15
+12          top (APB bridge)            pclk   75        top run 15
 ==========  ==========================  =====  ========  ===========
 
 The lengths come from the scan shift simulation of the routed design, which
-passed through all 13 chains in top runs 8 to 13 (5,856 bits in release 1.0). The
+passed through all 13 chains in top runs 8 to 15 (5,856 bits in the sign-off
+build). The
 longest chain takes 1,219 shift cycles (12.2 us) to load.
 
 Power
@@ -220,17 +220,17 @@ its M9 pins                            the partitions and 1.5%     limit
                                        in the top
 IR drop, slice                         0.50% VDD, 0.51% VSS        slice run 13
 IR drop, estimator                     0.44% VDD, 0.70% VSS        estimator run 10
-IR drop, top                           1.20% VDD, 1.10% VSS        top run 13
+IR drop, top                           1.20% VDD, 1.10% VSS        top run 15
 power at TT, workload, each slice      27.5 mW                     slice run 13
-power at TT, workload, estimator       26.5 mW                     estimator run 10
-power of the block at TT, workload     153.0 mW, of which the      top run 13
+power at TT, workload, estimator       26.6 mW                     estimator run 10
+power of the block at TT, workload     153.0 mW, of which the      top run 15
                                        partitions take 136.4 mW
 SRAM power taken for IR                43 mW for the 20 macros     estimate
 =====================================  ==========================  ====================
 
 Each level stays within its 1.5% share, and the design's drop, the top's
 worst plus a partition's, comes to 1.70% on VDD and 1.80% on VSS, within
-the block's 3% (release 1.0, ``make check-ir-sum``).
+the block's 3% (the sign-off build, ``make check-ir-sum``).
 
 Routing layers
 --------------
@@ -274,7 +274,7 @@ them, in the Liberty views as well, is an estimate.
 Open items
 ----------
 
-The block is not signed off. These items stand open, each with its figure.
+Every level signs off. One item stands open.
 
 .. list-table::
    :header-rows: 1
@@ -283,18 +283,11 @@ The block is not signed off. These items stand open, each with its figure.
    * - item
      - figure
      - run
-   * - flat setup at SS, functional mode
-     - -7.1 ps on ``scan_out[3]`` out of ``u_slice_1``, where flat timing
-       reads the slice about 15 ps later than its view, which is timed with
-       a sharp clock edge
-     - release 1.0
-   * - slice control mutants
-     - 12 of 20 caught, bar 14
-     - slice run 13
    * - control mutants at a release
      - the top-level bench alone catches 12 of 20 in the slice and 13 of 20
-       in the estimator, bar 14
-     - release 1.0
+       in the estimator, bar 14, while the partitions' own benches reach 14
+       and 15 in their ordinary sign-off
+     - sign-off build
 
 Known limitations
 -----------------

@@ -46,7 +46,8 @@ sign-off run was stopped). A dash marks a figure that was not kept. Slice
 run 13 and estimator run 10 came from the first clean rebuild (commits
 5eb4498 and f242499), and the clean rebuild of release 1.0 at commit 31680f4
 repeated both figure for figure, as did the rebuild of top run 14 at commit
-196a78c and the unbroken ``make all`` at commit 999afaa. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
+196a78c, the unbroken ``make all`` at commit 999afaa and the sign-off build
+at commit c8701dd. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
 Estimator run 9 predates the shift-mode constraints of commit 0e9a490, so
 run 10 differs from it in placement and repair.
 
@@ -118,6 +119,10 @@ Records:
   level signed off and flat setup missed by -0.0 ps; the port chains laid
   out again after global routing, the ECO's slew swaps, and flat timing
   passing at SS and FF in both modes (``igs_top_run15.rst``)
+* Sign-off build: ``make all`` at commit c8701dd from a fresh clone, which
+  repeated slice run 13, estimator run 10 and top run 15 and signed off
+  every level, with flat timing, the project's checks and the boundary table
+  (``signoff_build.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)

@@ -446,3 +446,60 @@ survivors remain (``igs_slice_lane.v:50`` and ``:171``, ``igs_accum.v:88``,
 ``:178``, ``:191`` and ``:207``), each of the kinds in the table above. At a
 release the top-level bench alone counts, and there the slice stays at 60%.
 
+
+The release bar
+---------------
+
+At a release only the design's own bench counts, and a partition's design
+names the top-level bench with the partition where it stands. We tried two
+more ways to reach 14 of 20 there. Neither is kept, so the release row stays
+in ``signoff/pending``. The runs were made on the partitions of the rebuild
+at commit c8701dd, in scratch folders that are not kept.
+
+Partition ports in the top-level bench. We added checks of every partition
+output in every cycle to ``tb/igs_tb.sv`` ("Interface", section "Partition
+ports"), reading the ports of ``u_slice_0`` to ``u_slice_3`` and ``u_est``
+through hierarchical names. The twelve runs passed, and the checks caught
+``igs_slice.v:80`` (``rd_en_q`` reset to 1) in the ``core_reset`` run::
+
+    ERROR at 7448.000 ns: u_slice_0 rd_data 0000000000000000 on edge R+2 before the first answer, expected 9e2880d2ed1e57d4 as on edge R
+
+That raised the slice to 13 of 20 by the top-level bench, and left the
+estimator at 13. Sign-off does not allow a bench to reach inside the design,
+and its top-level mutant builds flatten the hierarchy, so the change cannot
+land::
+
+    FAIL  design       13 of 14 items passed, 6 s
+            fail bench/inside: 49 places where the bench reaches inside the design: tb/igs_tb.sv:341 dut.u_est, ...
+    ERROR mutants      0 of 1 items passed, 134 s
+            error run: the bench does not build: %Error: tb/igs_tb.sv:341:37: Can't find definition of 'u_est' in dotted scope/variable: 'dut.u_est'
+
+The other survivors are out of the top's reach. ``igs_slice.v:123``
+(``rd_pending`` reset to 1) shows only if ``rd_lane`` changes during the
+reset, and in the top the estimator holds it. ``igs_accum.v:112`` in the
+estimator needs two odd bins to close four cycles apart, while the top closes
+two bins of one bank at least eight cycles apart. ``igs_accum.v:60`` needs a
+close sampled on edge R+256 (the 259th edge after ``rst_n`` rises), and the
+earliest close that the top can bring to the pin is on edge 260.
+
+The partition benches as the designs' benches. With ``slice_tb`` and
+``est_tb`` named as the benches of ``designs/igs_slice.json`` and
+``designs/igs_est.json``, the release bars are met, but each partition's
+power then comes from a random run of its own bench instead of the
+workload, which the specification names as the activity for power
+(``signoff run ... --only design,bench,coverage,mutants,gatesim,power,ir``):
+
+=======================================  ==============  ==============  ====
+item                                     slice           estimator       bar
+=======================================  ==============  ==============  ====
+control mutants, own bench alone         14 of 20        15 of 20        14
+all mutants                              28 of 30        29 of 30        26
+power at TT                              29.37 mW        28.24 mW        -
+                                         (workload       (workload
+                                         27.45)          26.5)
+IR drop VDD, VSS                         0.57%, 0.61%    0.48%, 0.70%    1.5%
+=======================================  ==============  ==============  ====
+
+The top's power counts each partition with its own run, so this would also
+move the top's figure away from the workload. We kept the top-level bench
+as the partitions' bench.

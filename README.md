@@ -17,19 +17,13 @@ There are 20 SRAM macros.
 
 ## Targets and measured results
 
-The partitions' figures come from `make all` at commit `999afaa`, run from a
-fresh clone with an empty `build/` and `NUM_CORES=7`, without a break: slice
-run 13 and estimator run 10, which it repeated figure for figure, each with
-its full `signoff run`. The top's figures come from top run 15
-(`runs/igs_top_run15.rst`): the flow's route and finish stages with the
-scripts of this commit, at `NUM_CORES=7`, on the tree database of that
-`make all` (nothing ahead of the route stage changed, and the tree and
-global-route databases of that run are the same files as those of run 14),
-then the top's full `signoff run` and the project's checks.
-"flat" is `scripts/flat_timing.tcl` over run 15 and the partitions' runs.
-One `make signoff` from a clean checkout of this commit has not been run.
-Slack figures rest on the fakeram views, which have a typical corner only,
-so they are estimates.
+Every figure below comes from the sign-off build of commit `c8701dd`: `make
+all` from a fresh clone with an empty `build/` and `NUM_CORES=7`, without a
+break, with every level's full `signoff run` and the project's checks (record
+"Sign-off build of commit c8701dd"). That build repeated slice run 13,
+estimator run 10 and top run 15 figure for figure, so the table names those
+runs. "flat" is `make flat-timing` in the same build. Slack figures rest on
+the fakeram views, which have a typical corner only, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,40 +57,30 @@ document).
 
 ## What is closed and what is open
 
-**The design is not signed off**, because the one `make signoff` from a clean
-checkout that would sign it off has not been run at this commit. Every level
-gives SIGNOFF PASS, and every project check passes, flat timing included, on
-the databases named above. `signoff/pending` lists what is open.
-
-Closed in this round:
-
-* `make all` at commit `999afaa` ran from a fresh clone without a break, and
-  every level signed off in it (slice 29 checks passed, estimator 29, top 30
-  with the levels check). Its one miss was flat setup, -0.0 ps on
-  `scan_out[3]`, as in run 14.
-* That miss came from the path, not only from the output delay's reference.
-  The repair after global routing had legalized the buffers of the chain
-  from `u_slice_1` to `scan_out[3]` into the east channel, 285 um of wire
-  against 181 um through the spine and the middle channel. The top's flow
-  now lays out such chains again before detailed routing
-  (`flow/igs_top/port_chains.tcl`). Flat setup out of `u_slice_1` went from
-  -0.0 to +116.2 ps, and the top's own setup from +5.2 to +17.4 ps
-  (`runs/igs_top_run15.rst`).
-* The new routing pushed the scan input buffer of `scan_in[3]` to 331 ps of
-  slew against 320 ps. The top's ECO now moves drivers within a tenth of the
-  slew limit to their SLVT twin (three cells in run 15).
+**Every level signs off.** In the sign-off build of commit `c8701dd` every
+level gives SIGNOFF PASS (slice 29 checks passed, estimator 29, top 30 with
+the levels check), flat timing passes at SS and FF in both modes, and every
+project check passes: floorplan, hold buffers, SLVT, clock budgets and
+insertion, the IR sum, the four-state check and the scan shift of all 13
+chains. `make check-handoff` reads every hand-off view back. The partitions'
+and the top's databases of that build are those of slice run 13, estimator
+run 10 and top run 15, file for file (the GDS differs only in its dates).
 
 Open:
 
-* One `make signoff` from a clean checkout of this commit. Nothing ahead of
-  the top's route stage changed, so it should repeat the partitions and the
-  top's tree of the run at `999afaa` and then run 15.
+* At a release only the design's own bench counts for mutants, and for a
+  partition that is the top-level bench, where the slice catches 12 of 20
+  control mutants and the estimator 13 (bar 14). Checks of the partition
+  ports in the top-level bench are refused by sign-off's design check, and
+  the partitions' own benches, which reach 14 and 15, would also set their
+  power away from the workload. This stays in `signoff/pending`.
 * The input chains of `scan_in[2]` and `scan_in[3]` have the same fault as
-  the output chains (a port buffer placed 74 um from its port, driving its
-  slice alone across slice 3). They pass on slew with the SLVT swap, with
-  34 ps to spare, but the step after global routing does not lay them out.
-* At a release only the top-level bench counts for the partitions' mutants,
-  so both miss the release's control bar (60% and 65%).
+  the output chains that the top's flow now lays out through the spine (a
+  port buffer placed 74 um from its port, driving its slice alone across
+  slice 3). They pass on slew only through the ECO's SLVT swap, with 34 ps
+  to spare.
+* The release runs (`signoff run ... --release`) were not made on the
+  sign-off build. They would fail on the mutants above.
 
 ## Building and testing
 
