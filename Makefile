@@ -21,7 +21,8 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME
 
 .PHONY: all synth-slice floorplan-slice place-slice synth-est floorplan-est place-est \
 	cts-slice route-slice finish-slice views-slice cts-est route-est finish-est views-est \
-	check-floorplan check-slice check-est check-partitions signoff-slice signoff-est pictures
+	check-floorplan check-slice check-est check-partitions signoff-slice signoff-est pictures \
+	partition-cases
 
 # Everything from a clean checkout: sign-off of every level, then the hand-off
 # views, which are written from the sign-off runs, and their read-back.
@@ -157,6 +158,11 @@ signoff-est: $(igs_est_RESULTS)/6_final.gds
 
 pictures: build/flow/igs_slice/place.png build/flow/igs_est/place.png \
 	build/flow/igs_slice/route.png build/flow/igs_est/route.png
+
+# Pins of slice 0 and the estimator in the top-level workload, which the
+# partition benches replay
+partition-cases:
+	sh tests/capture/run.sh
 
 # Top level
 include flow/top.mk

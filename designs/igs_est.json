@@ -28,42 +28,24 @@
     "sync": true
   },
   "bench": {
-    "top": "igs_tb",
+    "top": "est_tb",
     "files": [
-      "rtl/igs_apb_bridge.v",
-      "rtl/igs_flag_copy.v",
-      "rtl/igs_input.v",
-      "rtl/igs_regs.v",
-      "rtl/igs_reset_sync.v",
-      "rtl/igs_seq.v",
-      "rtl/igs_slice.v",
-      "rtl/igs_slice_lane.v",
-      "rtl/igs_sync.v",
-      "rtl/igs_top.v",
-      "rtl/igs_zc_gen.v",
-      "rtl/igs_zc_sin.v",
-      "tb/igs_tb.sv"
+      "tests/extra/est_tb.sv"
     ],
     "inc": [
-      "rtl"
+      "rtl",
+      "tests/extra"
     ],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_est",
     "plusargs": [
       "+test=workload",
-      "+test=short_symbols",
-      "+test=stalls",
-      "+test=long_window",
-      "+test=window_edges",
-      "+test=saturation",
-      "+test=strobes",
-      "+test=zc_lengths",
-      "+test=drops",
-      "+test=apb_reset",
-      "+test=core_reset",
-      "+test=both_resets"
+      "+test=windows +seed=1",
+      "+test=short +seed=2",
+      "+test=full +seed=3",
+      "+test=windows +seed=4",
+      "+test=free +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
@@ -80,7 +62,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_symbol_cycles",
+    "figure": "die_area_um2",
     "claimed": null
   },
   "lineage": {

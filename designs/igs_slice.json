@@ -23,47 +23,24 @@
     "sync": true
   },
   "bench": {
-    "top": "igs_tb",
+    "top": "slice_tb",
     "files": [
-      "rtl/igs_apb_bridge.v",
-      "rtl/igs_est.v",
-      "rtl/igs_est_log.v",
-      "rtl/igs_est_math.v",
-      "rtl/igs_est_power.v",
-      "rtl/igs_est_readout.v",
-      "rtl/igs_est_report.v",
-      "rtl/igs_flag_copy.v",
-      "rtl/igs_input.v",
-      "rtl/igs_regs.v",
-      "rtl/igs_reset_sync.v",
-      "rtl/igs_seq.v",
-      "rtl/igs_sram_256x128.v",
-      "rtl/igs_sync.v",
-      "rtl/igs_top.v",
-      "rtl/igs_zc_gen.v",
-      "rtl/igs_zc_sin.v",
-      "tb/igs_tb.sv"
+      "tests/extra/slice_tb.sv"
     ],
     "inc": [
-      "rtl"
+      "rtl",
+      "tests/extra"
     ],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=short_symbols",
-      "+test=stalls",
-      "+test=long_window",
-      "+test=window_edges",
-      "+test=saturation",
-      "+test=strobes",
-      "+test=zc_lengths",
-      "+test=drops",
-      "+test=apb_reset",
-      "+test=core_reset",
-      "+test=both_resets"
+      "+test=mixed +seed=1",
+      "+test=short +seed=2",
+      "+test=short +seed=3",
+      "+test=full +seed=4",
+      "+test=free +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
@@ -79,7 +56,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_symbol_cycles",
+    "figure": "die_area_um2",
     "claimed": null
   },
   "lineage": {

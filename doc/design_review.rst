@@ -9,8 +9,9 @@ the plan or the specification, and no requirement was eased. A cover marked
 run" names a test that is written but has no recorded run. The others pass:
 the bench runs named here are the twelve runs of the top-level testbench, all
 passing (``tb/run_bench.sh`` and the sign-off bench check recorded in the
-mutants and coverage run record), and the unit tests are those under
-``tests/``.
+mutants and coverage run record), the partition benches are the six runs of
+each partition's own bench in its sign-off, and the unit tests are those
+under ``tests/``.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,8 @@ mutants and coverage run record), and the unit tests are those under
        a bin still in flight takes the bypass and skips its read.
      - Exhaustive check of every pattern of closes with gaps of one to five
        cycles (``tests/accum``, 3.4 million patterns, both field layouts),
-       ``short_symbols`` run, partition benches
+       ``short_symbols`` run, the ``short`` and ``free`` runs of the
+       partition benches, which sign off each partition
    * - R2
      - ``rst_n`` falls after the core has acknowledged a read but before the
        bridge has seen it. The bridge completes from a stale acknowledge, or

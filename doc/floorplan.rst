@@ -170,6 +170,16 @@ lays out again, after global routing, every chain to a north or south output
 that runs more than a fifth longer than the way through the spine and the
 port's channel (``flow/igs_top/port_chains.tcl``).
 
+The scan inputs of slices 1 and 3 have the mirror fault. Global placement
+puts the port buffers of ``scan_in[2]``, ``scan_in[3]``, ``scan_in[6]`` and
+``scan_in[7]`` under slice 3, about 74 um east of their ports, so the port
+drives that length of wire on the south edge and the buffer drives its slice
+pin across slice 3 alone. The same step therefore also lays out every input
+chain from a north or south port to a sink in the spine whose port buffer
+stands more than 5 um from the port, or which runs more than a fifth longer
+than the way. The port buffer goes next to the port, and any further buffers
+share the rest of the way evenly.
+
 M6 reservation
 --------------
 

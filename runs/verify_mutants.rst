@@ -450,10 +450,10 @@ release the top-level bench alone counts, and there the slice stays at 60%.
 The release bar
 ---------------
 
-At a release only the design's own bench counts, and a partition's design
-names the top-level bench with the partition where it stands. We tried two
-more ways to reach 14 of 20 there. Neither is kept, so the release row stays
-in ``signoff/pending``. The runs were made on the partitions of the rebuild
+At a release only the design's own bench counts. Until commit ce0bbb8 a
+partition's design named the top-level bench with the partition where it
+stands, and we tried two more ways to reach 14 of 20 there, described in the
+next two paragraphs. Neither was kept. The runs were made on the partitions of the rebuild
 at commit c8701dd, in scratch folders that are not kept.
 
 Partition ports in the top-level bench. We added checks of every partition
@@ -503,3 +503,55 @@ IR drop VDD, VSS                         0.57%, 0.61%    0.48%, 0.70%    1.5%
 The top's power counts each partition with its own run, so this would also
 move the top's figure away from the workload. We kept the top-level bench
 as the partitions' bench.
+
+
+Partition benches with the workload at their pins
+-------------------------------------------------
+
+The way that was kept joins the two. Each partition is now signed off on its
+own bench (``slice_tb``, ``est_tb``), and each bench has a ``workload`` run
+that replays, edge for edge, the pins of ``u_slice_0`` or ``u_est`` in the
+top-level ``workload`` run and checks every output in every cycle in which
+the specification defines it (specification, section "Partition benches").
+``make partition-cases`` writes the recorded pins from the top-level run,
+which is itself checked against the reference model, into
+``tests/cases/slice_workload`` and ``tests/cases/est_workload`` (1.9 MB,
+each group of pins stored only on the edges where it changes). With the last
+bits of one recorded ``rd_data`` word changed in a scratch copy of the
+slice's file, the run fails on each of the four edges that the word is
+held::
+
+    ERROR cycle 21539: rd_data 000ba717ffeaeebc, recorded 000ba717ffeaeeb0
+    ...
+    slice_tb workload: 59894 cycles, 37623 rd_data checks, 4 errors
+    BENCH FAIL
+
+The partitions' power now comes from that run, which ends at 59,893.8 ns as
+the top-level run does. Sign-off of the partitions of the c8701dd build with
+the new configurations, ``--only design,bench,coverage,mutants,gatesim,power``
+(scratch output folders, not kept):
+
+=======================================  ==============  ==============  ====
+item                                     slice           estimator       bar
+=======================================  ==============  ==============  ====
+control mutants, own bench alone         14 of 20        14 of 20        14
+all mutants, own bench alone             28 of 30        29 of 30        26
+lines, own bench alone                   98.8%           99.7%           90%
+branches, own bench alone                98.4%           99.8%           90%
+gate-level simulation, six runs          pass            pass            -
+power at TT, workload                    27.47 mW        26.55 mW        -
+power, top-level bench (c8701dd)         27.45 mW        26.55 mW        -
+simulation time of all six runs          0.29 s          0.37 s          40 s
+=======================================  ==============  ==============  ====
+
+The power differs by 0.06% and 0.01%, inside the 1% that would need a cause.
+The estimator's control figure depends on one proof. Mutant 96
+(``igs_est_readout.v:72``, bit 1 of ``issue_phase`` inverted) changes no
+output, and its equivalence proof runs under a CPU limit of 20 s. It took
+14.2 s in the c8701dd build and 10.5 s in a later mutants-only run, which
+then replaced it by a mutant that the bench catches (15 of 20), but it ran
+out of time in the run above, on a machine with a detailed route beside it,
+and stayed a survivor (14 of 20). The other survivors of both partitions are
+those listed above. The release row is removed from ``signoff/pending``; the
+release build's own runs are in its record.
+

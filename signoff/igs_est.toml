@@ -40,13 +40,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the partition flow after synthesis; the RTL ties scan_out low"
 
-# The estimator at its own pins, with the four slices modelled at rd_data
-[[extra_bench]]
-top = "est_tb"
-files = ["tests/extra/est_tb.sv"]
-inc = ["rtl", "tests/extra"]
-plusargs = ["+test=windows +seed=1", "+test=short +seed=2", "+test=full +seed=3", "+test=windows +seed=4", "+test=free +seed=5"]
-
 [[allow]]
 what = "unread_input"
 names = ["win_bins[9]"]

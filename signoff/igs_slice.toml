@@ -31,15 +31,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the partition flow after synthesis; the RTL ties scan_out low"
-
-# In the estimator, which the top's bench simulates around the slices
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-# The slice at its own pins: runs of short symbols, free bin order, readout, resets
-[[extra_bench]]
-top = "slice_tb"
-files = ["tests/extra/slice_tb.sv"]
-inc = ["rtl", "tests/extra"]
-plusargs = ["+test=mixed +seed=1", "+test=short +seed=2", "+test=short +seed=3", "+test=full +seed=4", "+test=free +seed=5"]
