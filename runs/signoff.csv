@@ -1,6 +1,4 @@
 name,figure,value
-igs_est,bench_symbol_cycles,3840
-igs_est,bench_workload_end_ns,51994
 igs_est,cell_area_um2,2482.29
 igs_est,core_area_um2,13011.9
 igs_est,die_area_um2,13562
@@ -13,8 +11,6 @@ igs_est,setup_slack_ns,0.054441
 igs_est,synth_cells,16690
 igs_est,timed_endpoints,9507
 igs_est,wire_length_um,81113.9
-igs_slice,bench_symbol_cycles,3840
-igs_slice,bench_workload_end_ns,51994
 igs_slice,cell_area_um2,2767.84
 igs_slice,core_area_um2,10361.1
 igs_slice,die_area_um2,10824.2
