@@ -66,7 +66,7 @@ the estimator), and the views are written with that input transition at
 ``clk``. The edge matters because the partition's root buffer, and so every
 arc of the view, slows with it. Timed with a sharp edge, the slice's view read
 its clock to ``scan_out[1]`` 14 ps early against the BUFx2 that the top's
-trim had set at the slice pins (release 1.0). A stronger driver at the pin
+trim had set at the slice pins (top run 13). A stronger driver at the pin
 gives a sharper edge, so the partition's arcs then come a few picoseconds
 earlier than its view says. The top's tree script reads I(p) from the views
 folder, so the budgets below follow the partitions whenever they are
@@ -82,8 +82,8 @@ pin arrival window (+/- 25 ps)        214..264   188..238   n/a
 internal sink spread                  43.2 ps    41.8 ps    held to 40
 ====================================  =========  =========  ==========
 
-The partition figures are from slice run 13 and estimator run 10 of
-release 1.0. The first plan had 250 and 230 ps for I(p). The limits are
+The partition figures are from slice run 13 and estimator run 10, which
+release 1.0 repeats. The first plan had 250 and 230 ps for I(p). The limits are
 595 ps insertion, 80 ps skew inside a partition and 100 ps across the design.
 
 Top clock tree

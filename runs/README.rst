@@ -44,7 +44,7 @@ From run 9 the partitions run at ``NUM_CORES=7``, and final setup and hold
 are from each run's ``signoff run`` (run 11: the flow's final report, the
 sign-off run was stopped). A dash marks a figure that was not kept. Slice
 run 13 and estimator run 10 came from the first clean rebuild (commits
-5eb4498 and f242499), and the clean rebuild of release 1.0 at commit 31680f4
+5eb4498 and f242499), and the clean rebuild of the earlier release candidate at commit 31680f4
 repeated both figure for figure, as did the rebuild of top run 14 at commit
 196a78c, the unbroken ``make all`` at commit 999afaa and the sign-off build
 at commit c8701dd. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
@@ -76,6 +76,7 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 14   igs_top  global route  +15.1     0         +15.0     0         0        -           -
 14   igs_top  final         +5.2      0         +5.9      0         pass     4,720       39,134
 15   igs_top  final         +17.4     0         +7.3      0         pass     4,720       39,134
+16   igs_top  final         +16.5     0         +6.1      0         pass     4,720       39,134
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
@@ -107,10 +108,11 @@ Records:
   routing (``igs_top_grid_drop.rst``)
 * Top, run 12: the clean rebuild at commit f242499, whose flat timing missed
   by 6.7 ps out of ``u_slice_1`` (its figures are in the table above)
-* Release 1.0: the clean rebuild of every level at commit 31680f4, slice run
-  13, estimator run 10 and top run 13 (run 12 with the partitions' clock pin
-  drivers on SLVT), with its verdicts, flat timing and the timed
-  alternatives for the one flat miss (``release_1.0.rst``)
+* An earlier release candidate: the clean rebuild of every level at commit
+  31680f4, slice run 13, estimator run 10 and top run 13 (run 12 with the
+  partitions' clock pin drivers on SLVT), which was not signed off, with its
+  verdicts, flat timing and the timed alternatives for its one flat miss
+  (``release_candidate.rst``)
 * Top, run 14: the partition views timed with the edge of the top's pin
   driver, the clean rebuild at commit 196a78c with every level's sign-off
   passing, and its flat timing, which misses by less than 0.05 ps on
@@ -123,6 +125,9 @@ Records:
   repeated slice run 13, estimator run 10 and top run 15 and signed off
   every level, with flat timing, the project's checks and the boundary table
   (``signoff_build.rst``)
+* Top, run 16: the input scan chains laid out through the spine after
+  global routing, so that the ECO no longer swaps their port buffers for
+  slew, with its sign-off and flat timing (``igs_top_run16.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)

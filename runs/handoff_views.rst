@@ -148,11 +148,11 @@ on the typical-only fakeram views, so those figures are estimates. The top's
 final netlist is the one that fails the bench (see the README), and it was handed
 off as it stands.
 
-Release 1.0
------------
+Earlier release candidate
+-------------------------
 
-In the clean rebuild of release 1.0 (slice run 13, estimator run 10, top run
-13) ``make handoff`` and ``make check-handoff`` ran at the end of ``make
+In the clean rebuild of the earlier release candidate at commit 31680f4
+(slice run 13, estimator run 10, top run 13) ``make handoff`` and ``make check-handoff`` ran at the end of ``make
 all``, from 18:53 to 19:04 UTC, and every read-back passed
 (``check_handoff: 63 passed, 0 failed``). The bad-input run was not repeated
 on this build.

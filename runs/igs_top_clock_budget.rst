@@ -6,16 +6,17 @@ parasitics that each level's sign-off run extracted, links the top with all
 five partition copies, and times it in sta with the top's constraints, at SS
 and FF, in the functional and the shift mode. The figures of top runs 14
 and 15, each with its boundary table, are in the records of those runs
-(run 15 is the latest). The first section here gives the figures of release 1.0 (top run 13 with slice run 13 and estimator run 10,
-``build/check/`` of the clean rebuild at commit 31680f4). The sections after
+(run 15 is the latest). The first section here gives the figures of the earlier release candidate
+(top run 13 with slice run 13 and estimator run 10, ``build/check/`` of the
+clean rebuild at commit 31680f4). Those of release 1.0 are in its record. The sections after
 it are for top run 10 (commit 0e9a490 for its scripts) with slice run 12 and
 estimator run 9 (``build/flat10/``), with run 9 for comparison. The
 budgets come from the partitions' measured insertions in the views at SS
-(231.2 ps for the slice and 257.5 ps for the estimator in release 1.0, 231.2
+(231.2 ps for the slice and 257.5 ps for the estimator in that candidate, 231.2
 and 254.7 ps in run 10) and the target T = 470 ps.
 
-Release 1.0, top run 13
------------------------
+Earlier release candidate, top run 13
+-------------------------------------
 
 Arrivals from the ``clk`` port in ps::
 

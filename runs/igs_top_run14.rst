@@ -1,7 +1,7 @@
 Top run 14: partition views with the pin driver's edge
 ======================================================
 
-Release 1.0 missed flat setup by 7.1 ps on ``scan_out[3]``, a path out of
+The earlier release candidate (commit 31680f4) missed flat setup by 7.1 ps on ``scan_out[3]``, a path out of
 ``u_slice_1``. Its record showed the cause on the slice alone: the views were
 written with a sharp edge at ``clk``, while the top's tree trim left a BUFx2
 at every slice pin, whose 53 ps edge slows the slice's root buffer and every
@@ -34,7 +34,7 @@ The fix (commit 196a78c)
 
 We judged the change at global route first, with a scratch top built on the
 release partitions and the new views (``build/exp/top``). It repeated the
-placement and the register branches of release 1.0 exactly, the tap trims
+placement and the register branches of that candidate exactly, the tap trims
 were those below, and global routing had no overflow, with repair at
 15.1 ps setup and 15.0 ps hold against margins of 15 ps.
 
@@ -135,7 +135,7 @@ of the design's sinks. At the top those are the top's own registers, and
 flat timing counts the partitions' as well, so the two pick different pins:
 
 =====================================  ==============  ==============  =============
-``scan_out[3]`` at SS                  release 1.0,    run 14, flat    run 14, top
+``scan_out[3]`` at SS                  candidate,      run 14, flat    run 14, top
                                        flat                            sign-off
 =====================================  ==============  ==============  =============
 slice 1 clock pin                      256.8 ps        258.1 ps        259.5 ps
@@ -173,7 +173,8 @@ u_slice_3  +131.3        +29.0         +57.1          +187.7         +14.8      
 
 The clock pins lie at +18.3 ps (estimator), -12.0, +5.4, -12.0 and +5.4 ps
 (slices) from their budgets, within 25 ps. The estimator's pin is 13.8 ps
-later routed than at the tree's placement parasitics, as in release 1.0.
+later routed than at the tree's placement parasitics, as in the earlier
+candidate.
 The least hold is still ``rpt_ready`` into ``u_est/u_report/read_slot[1]``
 at FF, +1.4 ps.
 

@@ -1,15 +1,16 @@
-Release 1.0: the clean rebuild
-==============================
+Earlier release candidate: the clean rebuild of 31680f4
+=======================================================
 
-Release 1.0 is commit 31680f4 as ``make all`` (``make signoff``, ``make
-handoff`` and ``make check-handoff``) built it in one pass from a fresh clone
-with an empty ``build/`` on 2026-12-26, from 16:09 to 19:04 UTC, with
-``NUM_CORES=7`` for every flow, followed by ``signoff run signoff/NAME.toml
---release`` at every level. Its flow scripts are those of commit 73af41d,
-which added the SLVT swap of the partitions' clock pin drivers to the top's
-ECO. It is not signed off: the slice's control mutants and flat setup on one
-scan output stay open, and a release counts only the top-level bench for the
-partitions' mutants.
+This was the first candidate for release 1.0, and it was not released.
+Commit 31680f4 was built by ``make all`` (``make signoff``, ``make handoff``
+and ``make check-handoff``) in one pass from a fresh clone with an empty
+``build/`` on 2026-12-26, from 16:09 to 19:04 UTC, with ``NUM_CORES=7`` for
+every flow, followed by ``signoff run signoff/NAME.toml --release`` at every
+level. Its flow scripts are those of commit 73af41d, which added the SLVT
+swap of the partitions' clock pin drivers to the top's ECO. It was not signed
+off: the slice's control mutants and flat setup on one scan output stayed
+open, and a release counted only the top-level bench for the partitions'
+mutants. Release 1.0 is described in its own record.
 
 The partitions repeat slice run 13 and estimator run 10 figure for figure
 (the flow repeats at a fixed thread count). The top is top run 13, which is

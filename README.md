@@ -66,21 +66,21 @@ chains. `make check-handoff` reads every hand-off view back. The partitions'
 and the top's databases of that build are those of slice run 13, estimator
 run 10 and top run 15, file for file (the GDS differs only in its dates).
 
-Open:
+Since that build, commit 64cc750 signs off each partition on its own bench,
+whose `workload` run replays the pins of slice 0 or the estimator in the
+top-level workload cycle for cycle, and lays out the input scan chains
+through the spine after global routing. With that configuration the
+partitions meet the release bars by their own benches alone (control
+mutants 14 of 20 each, bar 14; mutants and coverage record, section
+"Partition benches with the workload at their pins"), and their power on
+the replayed workload is 27.47 mW and 26.55 mW against 27.45 mW and
+26.55 mW on the top-level bench. Top run 16, with the new input chains,
+signs off with flat timing passing at SS and FF in both modes (record
+"Top run 16"). The ECO no longer needs an SLVT swap on a scan input.
+`signoff/pending` is empty and removed.
 
-* At a release only the design's own bench counts for mutants, and for a
-  partition that is the top-level bench, where the slice catches 12 of 20
-  control mutants and the estimator 13 (bar 14). Checks of the partition
-  ports in the top-level bench are refused by sign-off's design check, and
-  the partitions' own benches, which reach 14 and 15, would also set their
-  power away from the workload. This stays in `signoff/pending`.
-* The input chains of `scan_in[2]` and `scan_in[3]` have the same fault as
-  the output chains that the top's flow now lays out through the spine (a
-  port buffer placed 74 um from its port, driving its slice alone across
-  slice 3). They pass on slew only through the ECO's SLVT swap, with 34 ps
-  to spare.
-* The release runs (`signoff run ... --release`) were not made on the
-  sign-off build. They would fail on the mutants above.
+Not yet recorded: the release build of these commits (`make all` from a
+fresh clone and `signoff run ... --release` at every level).
 
 ## Building and testing
 
@@ -104,7 +104,8 @@ and Python 3 with NumPy.
 | `make picture-top` | pictures of the placed and the routed top |
 | `tb/run_bench.sh` | the twelve bench runs in Verilator |
 | `python3 model/check_model.py` | the reference model's own tests |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+| `python3 model/gen_cases.py` | regenerates the top-level cases in `tests/cases/` |
+| `make partition-cases` | regenerates the partition benches' workload cases from the top-level workload run |
 
 Every figure above was made with `NUM_CORES=7`, at which the flow repeats
 exactly.
