@@ -175,7 +175,7 @@ own registers at the top level.
 Measured on the routed top
 --------------------------
 
-The figures below are from flat timing of release 1.0 (top run 13 with
+The figures below are from flat timing of release 1.0 (top run 16 with
 slice run 13 and estimator run 10) at SS, in ps from the ``clk`` port.
 "Inside" is the mean arrival at the partition's sinks less the arrival at
 its pin, with each SRAM clock pin counted at its pin, since the fakeram views
@@ -186,18 +186,18 @@ the partition's pins at FF.
 group      budget  pin       inside,     inside,      spread   hold into   hold out
            B(p)    measured  planned     measured                (FF)        (FF)
 =========  ======  ========  ==========  ===========  =======  ==========  ==========
-u_est      212.5   229.7     257.5       237.8        41.4     +1.1        +76.5
-u_slice_0  238.8   224.6     231.2       221.4        43.2     +20.9       +102.4
-u_slice_1  238.8   242.6     231.2       221.6        43.2     +38.2       +68.1
-u_slice_2  238.8   224.6     231.2       221.4        43.2     +20.0       +113.4
-u_slice_3  238.8   242.5     231.2       221.6        43.2     +15.4       +71.9
-top        470.0   -         -           470.2 mean   53.3     -           -
+u_est      212.5   232.8     257.5       238.3        41.4     +0.4        +77.1
+u_slice_0  238.8   228.2     231.2       218.3        43.5     +20.7       +103.1
+u_slice_1  238.8   246.2     231.2       218.5        43.4     +38.2       +67.8
+u_slice_2  238.8   228.2     231.2       218.3        43.5     +19.7       +113.5
+u_slice_3  238.8   246.2     231.2       218.4        43.4     +16.1       +74.1
+top        470.0   -         -           470.8 mean   54.9     -           -
 =========  ======  ========  ==========  ===========  =======  ==========  ==========
 
-Inside a partition the measured insertion is 10 to 20 ps shorter than I(p).
+Inside a partition the measured insertion is 13 to 19 ps shorter than I(p).
 A hierarchical pin has no timing vertex, so flat timing reads the pin's
 arrival at the first load inside the partition, and the partition's own clock
 input wire counts to the pin there and to the inside in I(p). The mean arrival of every group
-still lies within 25 ps of T (446.0 to 470.2 ps), the design's skew is
-77.1 ps at SS and 67.1 ps at FF against 100 ps, and the largest insertion is
-501.8 ps against 595 ps.
+still lies within 25 ps of T (446.5 to 471.1 ps), the design's skew is
+76.8 ps at SS and 67.5 ps at FF against 100 ps, and the largest insertion is
+501.9 ps against 595 ps.

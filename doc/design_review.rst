@@ -50,8 +50,8 @@ under ``tests/``.
      - ``rpt_ready`` is the one unregistered partition input and drives the
        report register enable.
      - ``stalls`` run checking every beat once, estimator unit test with
-       four ready patterns, flat timing of top run 10 (setup into the
-       estimator +98.2 ps at SS, hold +2.6 ps at FF)
+       four ready patterns, flat timing of release 1.0 (setup into the
+       estimator +126.1 ps at SS, hold +0.4 ps at FF)
    * - R4
      - A 255-symbol window needs 34 bits of signal power, 42 of residual
        power and 11 of count, 87 bits in a 64-bit word.
@@ -66,9 +66,9 @@ under ``tests/``.
      - serious
      - One target arrival T for every sink, pin budget T minus the measured
        internal mean, spread 50 ps, top registers on a delayed branch.
-     - Flat timing of top run 10: design skew 69.4 ps at SS, every group
-       within 25 ps of its budget, hold +2.6 ps at FF (top clock budget
-       record)
+     - Flat timing of release 1.0: design skew 76.8 ps at SS, every group
+       within 25 ps of its budget, hold +0.4 ps at FF (release 1.0 record,
+       "Clock latency budget" document)
    * - R6
      - The estimator's west edge needs over 360 pins, the 14 um spine reaches
        about 250 pin slots.

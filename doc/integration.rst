@@ -4,9 +4,9 @@ Integration notes
 The interference group sounding engine (``igs_top``) is one hard macro of
 373.68 x 186.84 um in ASAP7, with two clocks, two asynchronous resets and four
 functional interfaces. The behavior at the ports is defined in the
-"Interface" document. The figures here come from the sign-off build of
-commit c8701dd (top run 15 with slice run 13 and estimator run 10), in which
-every level signs off. Every SRAM timing in it rests on typical-only views.
+"Interface" document. The figures here come from the release build of
+release 1.0, commit 1f4abf5 (top run 16 with slice run 13 and estimator run
+10), in which every level signs off. Every SRAM timing in it rests on typical-only views.
 
 Clocks
 ------
@@ -32,17 +32,17 @@ shift.
 =========================================  ===============  ===============
 arrival after the ``clk`` pin              SS               FF
 =========================================  ===============  ===============
-top's own registers, mean (deliver early   467.7 ps         282.6 ps
+top's own registers, mean (deliver early   470.8 ps         285.1 ps
 by this)
-estimator registers (report outputs),      467.4 ps         298.3 ps
+estimator registers (report outputs),      471.1 ps         301.3 ps
 mean
-every register of the block                423.3 to         254.1 to
-                                           498.2 ps         319.7 ps
-skew across the block                      75.0 ps          65.6 ps
+every register of the block                425.1 to         255.2 to
+                                           501.9 ps         322.6 ps
+skew across the block                      76.8 ps          67.5 ps
 =========================================  ===============  ===============
 
-These come from flat timing of the sign-off build over both levels. At TT
-the top's sign-off run gives a mean arrival of 349.5 ps at its port
+These come from flat timing of the release build over both levels. At TT
+the top's sign-off run gives a mean arrival of 352.3 ps at its port
 registers. The method
 and the per-partition budgets are in the "Clock latency budget" document.
 
@@ -54,7 +54,7 @@ the SS figure but stays 470 ps early at FF takes 186 ps from the hold margin
 of every output at FF.
 
 The APB budgets count from the mean arrival of ``pclk`` at the bridge
-registers, 67.3 ps at SS, 51.4 ps at TT and 42.3 ps at FF (the sign-off build). The
+registers, 67.3 ps at SS, 51.4 ps at TT and 42.3 ps at FF (the release build). The
 budgets are 4.0 ns, so ``pclk`` needs no early delivery.
 
 Port timing
@@ -191,16 +191,16 @@ clocks run at the shift rate or are stopped.
 ==========  ==========================  =====  ========  ===========
 top chain   owner                       clock  length    run
 ==========  ==========================  =====  ========  ===========
-0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 15
-1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 15
-8           estimator chain 0           clk    1,056     top run 15
-9           estimator chain 1           clk    1,055     top run 15
-10, 11      top                         clk    1,219     top run 15
-12          top (APB bridge)            pclk   75        top run 15
+0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 16
+1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 16
+8           estimator chain 0           clk    1,056     top run 16
+9           estimator chain 1           clk    1,055     top run 16
+10, 11      top                         clk    1,219     top run 16
+12          top (APB bridge)            pclk   75        top run 16
 ==========  ==========================  =====  ========  ===========
 
 The lengths come from the scan shift simulation of the routed design, which
-passed through all 13 chains in top runs 8 to 15 (5,856 bits in the sign-off
+passed through all 13 chains in top runs 8 to 16 (5,856 bits in the release
 build). The
 longest chain takes 1,219 shift cycles (12.2 us) to load.
 
@@ -220,17 +220,19 @@ its M9 pins                            the partitions and 1.5%     limit
                                        in the top
 IR drop, slice                         0.50% VDD, 0.51% VSS        slice run 13
 IR drop, estimator                     0.44% VDD, 0.70% VSS        estimator run 10
-IR drop, top                           1.20% VDD, 1.10% VSS        top run 15
+IR drop, top                           1.20% VDD, 1.10% VSS        top run 16
 power at TT, workload, each slice      27.5 mW                     slice run 13
 power at TT, workload, estimator       26.6 mW                     estimator run 10
-power of the block at TT, workload     153.0 mW, of which the      top run 15
+power of the block at TT, workload     153.0 mW, of which the      top run 16
                                        partitions take 136.4 mW
 SRAM power taken for IR                43 mW for the 20 macros     estimate
 =====================================  ==========================  ====================
 
 Each level stays within its 1.5% share, and the design's drop, the top's
 worst plus a partition's, comes to 1.70% on VDD and 1.80% on VSS, within
-the block's 3% (the sign-off build, ``make check-ir-sum``).
+the block's 3% (the release build, ``make check-ir-sum``). Each partition's
+power comes from its own bench's ``workload`` run, which replays the pins of
+that partition in the block's workload.
 
 Routing layers
 --------------
@@ -274,20 +276,8 @@ them, in the Liberty views as well, is an estimate.
 Open items
 ----------
 
-Every level signs off. One item stands open.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 56 20
-
-   * - item
-     - figure
-     - run
-   * - control mutants at a release
-     - the top-level bench alone catches 12 of 20 in the slice and 13 of 20
-       in the estimator, bar 14, while the partitions' own benches reach 14
-       and 15 in their ordinary sign-off
-     - sign-off build
+Every level signs off, and the release runs pass at every level. No item
+stands open.
 
 Known limitations
 -----------------
@@ -297,3 +287,6 @@ Known limitations
 * A core reset loses the report beat shown at that moment and the rest of the
   report, and a transfer pending across it may or may not have taken effect.
 * After a core reset the block accepts nothing for up to 272 ``clk`` cycles.
+* Flat hold at FF from ``rpt_ready`` into the report register is met by
+  0.4 ps. The sink must drive ``rpt_ready`` from a register clocked at the
+  block's mean arrival, as the port timing above assumes.

@@ -46,8 +46,8 @@ sign-off run was stopped). A dash marks a figure that was not kept. Slice
 run 13 and estimator run 10 came from the first clean rebuild (commits
 5eb4498 and f242499), and the clean rebuild of the earlier release candidate at commit 31680f4
 repeated both figure for figure, as did the rebuild of top run 14 at commit
-196a78c, the unbroken ``make all`` at commit 999afaa and the sign-off build
-at commit c8701dd. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
+196a78c, the unbroken ``make all`` at commit 999afaa, the sign-off build
+at commit c8701dd and the release build at commit 1f4abf5. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
 Estimator run 9 predates the shift-mode constraints of commit 0e9a490, so
 run 10 differs from it in placement and repair.
 
@@ -128,22 +128,26 @@ Records:
 * Top, run 16: the input scan chains laid out through the spine after
   global routing, so that the ECO no longer swaps their port buffers for
   slew, with its sign-off and flat timing (``igs_top_run16.rst``)
+* Release 1.0: ``make all`` at commit 1f4abf5 from a fresh clone, with the
+  partitions signed off on their own benches and top run 16, and ``signoff
+  run --release`` at every level, all passing, with the run table, the
+  boundary table and the clock budget against measured insertion
+  (``release_1.0.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)
 
-The placed partitions of run 5:
+The placed and routed partitions of release 1.0 (slice run 13 and estimator
+run 10, drawn by ``make pictures`` in the release build):
 
 .. image:: igs_slice_place.png
-   :alt: igs_slice after detailed placement, run 5
+   :alt: igs_slice after detailed placement, slice run 13
 
 .. image:: igs_est_place.png
-   :alt: igs_est after detailed placement, run 5
-
-The routed partitions of run 8:
+   :alt: igs_est after detailed placement, estimator run 10
 
 .. image:: igs_slice_route.png
-   :alt: igs_slice after detailed routing, run 8
+   :alt: igs_slice after detailed routing, slice run 13
 
 .. image:: igs_est_route.png
-   :alt: igs_est after detailed routing, run 8
+   :alt: igs_est after detailed routing, estimator run 10

@@ -148,6 +148,25 @@ on the typical-only fakeram views, so those figures are estimates. The top's
 final netlist is the one that fails the bench (see the README), and it was handed
 off as it stands.
 
+Release 1.0
+-----------
+
+In the release build of commit 1f4abf5 (slice run 13, estimator run 10, top
+run 16) ``make handoff`` and ``make check-handoff`` ran at the end of ``make
+all``, from 17:22 to 17:30 UTC on 2026-12-27, and every read-back passed
+(``check_handoff: 63 passed, 0 failed``). The worst Liberty differences and
+the drivers left out of the SPEF read-back are the same as in the earlier
+candidate below, to the figure. The bad-input run was not repeated on this
+build.
+
+=========  ==========  ==========  ==========  ================================
+level      Liberty SS  Liberty TT  Liberty FF  drivers without a load (no SPEF)
+=========  ==========  ==========  ==========  ================================
+slice      0.26 ps     0.24 ps     0.25 ps     125
+estimator  1.80 ps     1.65 ps     1.48 ps     150
+top        0.43 ps     0.42 ps     0.43 ps     205
+=========  ==========  ==========  ==========  ================================
+
 Earlier release candidate
 -------------------------
 

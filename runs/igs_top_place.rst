@@ -174,5 +174,6 @@ Not run or not checked
 * The views are written to ``build/top-views``. The sign-off configuration of
   the top still names ``build/flow/igs_top/views``.
 
-The picture (``igs_top_place.png``, from run 4) shows the partitions in blue,
-the top's cells in red and the taps in grey.
+The picture ``igs_top_place.png`` was first drawn from run 4 and is now
+that of release 1.0 (top run 16). It shows the partitions in blue, the top's
+cells in red and the taps in grey.

@@ -552,6 +552,8 @@ output, and its equivalence proof runs under a CPU limit of 20 s. It took
 then replaced it by a mutant that the bench catches (15 of 20), but it ran
 out of time in the run above, on a machine with a detailed route beside it,
 and stayed a survivor (14 of 20). The other survivors of both partitions are
-those listed above. The release row is removed from ``signoff/pending``; the
-release build's own runs are in its record.
+those listed above. The release row is removed from ``signoff/pending``.
+The release runs of release 1.0 give 28 of 30 and 14 of 20 for the slice
+and 29 of 30 and 14 of 20 for the estimator, where mutant 96 ran out of time
+again (record "Release 1.0").
 

@@ -13,41 +13,41 @@ hardened partitions, and the top (`igs_top`) that holds the input registers,
 the reference generators, the window sequencer and the APB register file.
 There are 20 SRAM macros.
 
-![Routed top of top run 15 from its merged GDS: four slices in two rows about the spine, the estimator on the east side, SRAMs in yellow, M1 to M4](runs/igs_top_route.png)
+![Routed top of release 1.0 (top run 16) from its merged GDS: four slices in two rows about the spine, the estimator on the east side, SRAMs in yellow, M1 to M4](runs/igs_top_route.png)
 
 ## Targets and measured results
 
-Every figure below comes from the sign-off build of commit `c8701dd`: `make
-all` from a fresh clone with an empty `build/` and `NUM_CORES=7`, without a
-break, with every level's full `signoff run` and the project's checks (record
-"Sign-off build of commit c8701dd"). That build repeated slice run 13,
-estimator run 10 and top run 15 figure for figure, so the table names those
-runs. "flat" is `make flat-timing` in the same build. Slack figures rest on
-the fakeram views, which have a typical corner only, so they are estimates.
+Release 1.0 is commit `1f4abf5`. Every figure below comes from its release
+build: `make all` from a fresh clone with an empty `build/` and
+`NUM_CORES=7`, without a break, then `signoff run signoff/NAME.toml
+--release` at every level (record "Release 1.0"). That build is slice run
+13, estimator run 10 and top run 16. "flat" is `make flat-timing` in the same
+build. Slack figures rest on the fakeram views, which have a typical corner
+only, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz | slack >= 0 at every level and flat | slice +7.7 ps, estimator +54.4 ps, top +17.4 ps; flat +11.0 ps (func), +67.6 ps (shift) | slice 13, estimator 10, top 15, flat |
-| hold at SS and FF | slack >= 0 | slice +6.5 ps, estimator +9.6 ps, top +7.3 ps at FF; flat +2.6 ps at FF and +24.8 ps at SS, both modes | as above |
-| uncertainty, port budgets | 30/10 ps; 450, 550, 500 ps; APB 4.0 ns | from the mean clock arrival; sign-off's sdc check passes at every level | slice 13, estimator 10, top 15 |
-| insertion delay | <= 595 ps | 498.2 ps at SS, 319.7 ps at FF, flat | top 15, flat |
-| skew | <= 80 ps in a partition, <= 100 ps across | 41.4 ps (estimator) and 43.5 ps (slices), 51.4 ps in the top's own registers, 75.0 ps across the design at SS (65.6 ps at FF) | top 15, flat |
-| flat insertion against budget | within 25 ps | clock pins +16.6 ps (estimator), -12.4, +3.7, -12.5, +3.6 ps (slices); the top's own registers -2.3 ps against T | top 15, flat |
-| hold buffers | < 8% slice, < 10% elsewhere | 3.63% slice, 5.32% estimator, 5.15% top | slice 13, estimator 10, top 15 |
+| setup at SS, 1.0 GHz | slack >= 0 at every level and flat | slice +7.7 ps, estimator +54.4 ps, top +16.5 ps; flat +11.0 ps (func), +66.3 ps (shift) | slice 13, estimator 10, top 16, flat |
+| hold at SS and FF | slack >= 0 | slice +6.5 ps, estimator +9.6 ps, top +6.1 ps at FF; flat +0.4 ps at FF and +24.3 ps at SS, both modes | as above |
+| uncertainty, port budgets | 30/10 ps; 450, 550, 500 ps; APB 4.0 ns | from the mean clock arrival; sign-off's sdc check passes at every level | slice 13, estimator 10, top 16 |
+| insertion delay | <= 595 ps | 501.9 ps at SS, 322.6 ps at FF, flat | top 16, flat |
+| skew | <= 80 ps in a partition, <= 100 ps across | 41.4 ps (estimator) and 43.5 ps (slices), 54.9 ps in the top's own registers, 76.8 ps across the design at SS (67.5 ps at FF) | top 16, flat |
+| flat insertion against budget | within 25 ps | clock pins +20.3 ps (estimator), -10.6, +7.4, -10.6, +7.4 ps (slices); the top's own registers +0.8 ps against T | top 16, flat |
+| hold buffers | < 8% slice, < 10% elsewhere | 3.63% slice, 5.32% estimator, 5.15% top | slice 13, estimator 10, top 16 |
 | SLVT share | <= 32% of cells | 0% slice, 0% estimator, 9.4% top | as above |
-| outline | 2:1, fixed at RTL freeze | 373.68 x 186.84 um (69,818 um2); slice 138.24 x 78.30 um, estimator 74.304 x 182.52 um, each within its die-area goal | top 15, slice 13, estimator 10 |
+| outline | 2:1, fixed at RTL freeze | 373.68 x 186.84 um (69,818 um2); slice 138.24 x 78.30 um, estimator 74.304 x 182.52 um, each within its die-area goal | top 16, slice 13, estimator 10 |
 | utilization | 54% slice, 52% estimator | 54.27% and 52.07% on the routed layouts | slice 13, estimator 10 |
-| plain top channels | <= 12 um | 9.312 um | top 15 |
+| plain top channels | <= 12 um | 9.312 um | top 16 |
 | M6 left to the top over partitions | >= 1/3 of tracks | 38.6% slice, 38.0% estimator | slice 13, estimator 10 |
-| static IR drop | <= 3% (1.5% per level) | slice 0.50% VDD, 0.51% VSS; estimator 0.44%, 0.70%; top 1.20%, 1.10%; design sum 1.70% VDD, 1.80% VSS (`make check-ir-sum`) | slice 13, estimator 10, top 15 |
-| throughput | <= 3,840 cycles a 3,840-subcarrier symbol | 3,840 (`FIGURE symbol_cycles`) | bench, workload run |
+| static IR drop | <= 3% (1.5% per level) | slice 0.50% VDD, 0.51% VSS; estimator 0.44%, 0.70%; top 1.20%, 1.10%; design sum 1.70% VDD, 1.80% VSS (`make check-ir-sum`) | slice 13, estimator 10, top 16 |
+| throughput | <= 3,840 cycles a 3,840-subcarrier symbol | 3,840 (`FIGURE symbol_cycles`) | top-level bench, workload run |
 | latency port to accumulator write | <= 9 cycles | 8 cycles (edge 1 to edge 8) | `tests/accum` checks the write at edge 8 |
-| size | about 110,000 cells, 20 SRAMs | 122,534 at synthesis (4 x 18,749 slice, 16,690 estimator, 30,848 top); sign-off's size check passes at every level; 20 SRAMs | slice 13, estimator 10, top 15 |
-| mutants | 85% and 70% (control) | top 93% and 95%; estimator 97% and 75%; slice 93% and 70% (both partitions 60% and 65% by the top-level bench alone, which binds at a release) | sign-off, as above |
-| coverage | 90% lines and branches | top 100%; slice 98.8% and 98.4%; estimator 99.7% and 99.8% | sign-off, as above |
+| size | about 110,000 cells, 20 SRAMs | 122,534 at synthesis (4 x 18,749 slice, 16,690 estimator, 30,848 top); sign-off's size check passes at every level; 20 SRAMs | slice 13, estimator 10, top 16 |
+| mutants | 85% and 70% (control), by each level's own bench at a release | top 93% and 95%; estimator 97% and 70%; slice 93% and 70% | release runs |
+| coverage | 90% lines and branches | top 100%; slice 98.8% and 98.4%; estimator 99.7% and 99.8%, each by its own bench | release runs |
 | final-netlist bench | every run from random and all-ones starts | passes at every level | sign-off gatesim, as above |
-| DRC, LVS, routing | clean | pass at every level | slice 13, estimator 10, top 15 |
-| scan | 13 chains, shift of every chain | 5,856 bits through all 13 chains of the routed design pass | top 15 (`scripts/scan_shift.py`) |
+| DRC, LVS, routing | clean | pass at every level | slice 13, estimator 10, top 16 |
+| scan | 13 chains, shift of every chain | 5,856 bits through all 13 chains of the routed design pass | top 16 (`scripts/scan_shift.py`) |
 
 The top's cell count is more than twice the 12,000-cell estimate, almost
 all in the eight reference generators (2,396 cells each). The spine that
@@ -57,30 +57,33 @@ document).
 
 ## What is closed and what is open
 
-**Every level signs off.** In the sign-off build of commit `c8701dd` every
-level gives SIGNOFF PASS (slice 29 checks passed, estimator 29, top 30 with
-the levels check), flat timing passes at SS and FF in both modes, and every
-project check passes: floorplan, hold buffers, SLVT, clock budgets and
-insertion, the IR sum, the four-state check and the scan shift of all 13
-chains. `make check-handoff` reads every hand-off view back. The partitions'
-and the top's databases of that build are those of slice run 13, estimator
-run 10 and top run 15, file for file (the GDS differs only in its dates).
+**Release 1.0 signs off.** In the release build of commit `1f4abf5` every
+level gives SIGNOFF PASS, in `make all` and again in `signoff run
+--release` (slice 29 checks passed, estimator 29, top 30 with the levels
+check, which read the partitions' release runs). Flat timing passes at SS
+and FF in both modes, and every project check passes: floorplan, hold
+buffers, SLVT, clock budgets and insertion, the IR sum, the four-state check
+and the scan shift of all 13 chains. `make check-handoff` reads every
+hand-off view back. Each partition is signed off on its own bench, whose
+`workload` run replays the pins of slice 0 or the estimator in the
+top-level workload cycle for cycle, and the top's sign-off still runs the
+top-level bench over both partitions where they stand. Nothing is pending,
+and `signoff/pending` was removed.
 
-Since that build, commit 64cc750 signs off each partition on its own bench,
-whose `workload` run replays the pins of slice 0 or the estimator in the
-top-level workload cycle for cycle, and lays out the input scan chains
-through the spine after global routing. With that configuration the
-partitions meet the release bars by their own benches alone (control
-mutants 14 of 20 each, bar 14; mutants and coverage record, section
-"Partition benches with the workload at their pins"), and their power on
-the replayed workload is 27.47 mW and 26.55 mW against 27.45 mW and
-26.55 mW on the top-level bench. Top run 16, with the new input chains,
-signs off with flat timing passing at SS and FF in both modes (record
-"Top run 16"). The ECO no longer needs an SLVT swap on a scan input.
-`signoff/pending` is empty and removed.
+Thin margins:
 
-Not yet recorded: the release build of these commits (`make all` from a
-fresh clone and `signoff run ... --release` at every level).
+* Flat hold at FF is +0.4 ps on `rpt_ready` into
+  `u_est/u_report/read_slot[1]`. The port's input delay counts from the
+  design's mean clock arrival, and the estimator's clock pin arrives 3.7 ps
+  later than in the sign-off build of `c8701dd`, because the top's trunk to
+  it was routed anew (record "Top run 16"). The path was not tuned.
+* Both partitions meet the release bar for control mutants exactly, 14 of
+  20. The estimator's count rests on one equivalence proof (mutant 96) that
+  runs out of its CPU limit on a loaded machine. When it completes, the
+  estimator reaches 15 of 20.
+* The top's ECO still moves one driver to SLVT for slew: the BUFx2 that fans
+  the estimator's `rd_en` out to the four slices, at 299.2 ps against the
+  limit of 320 ps before the swap.
 
 ## Building and testing
 
