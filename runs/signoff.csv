@@ -6,7 +6,7 @@ igs_est,excepted_endpoints,0
 igs_est,exceptions,2
 igs_est,hold_slack_ns,0.009641
 igs_est,period_ns,1
-igs_est,power_mw,26.5462
+igs_est,power_mw,26.5531
 igs_est,setup_slack_ns,0.054441
 igs_est,synth_cells,16690
 igs_est,timed_endpoints,9507
@@ -18,7 +18,7 @@ igs_slice,excepted_endpoints,0
 igs_slice,exceptions,2
 igs_slice,hold_slack_ns,0.006545
 igs_slice,period_ns,1
-igs_slice,power_mw,27.4544
+igs_slice,power_mw,27.468
 igs_slice,setup_slack_ns,0.007674
 igs_slice,synth_cells,18749
 igs_slice,timed_endpoints,6993
@@ -30,11 +30,11 @@ igs_top,core_area_um2,69414.8
 igs_top,die_area_um2,69818.4
 igs_top,excepted_endpoints,2912
 igs_top,exceptions,8
-igs_top,hold_slack_ns,0.00732
+igs_top,hold_slack_ns,0.00606
 igs_top,max_delays_ns,1
 igs_top,period_ns,1
-igs_top,power_mw,152.975
-igs_top,setup_slack_ns,0.017373
+igs_top,power_mw,153.034
+igs_top,setup_slack_ns,0.016485
 igs_top,synth_cells,30848
 igs_top,timed_endpoints,12021
-igs_top,wire_length_um,220467
+igs_top,wire_length_um,219839
