@@ -70,9 +70,12 @@ set output_min -35
 
 # The report ready is not registered here. It comes straight from the top
 # port (500 ps input delay) and gets up to 100 ps of top wire, so it has the
-# same 600 ps as a registered input. Its earliest arrival is the port's own.
+# same 600 ps as a registered input. Its earliest arrival is the port's own,
+# but the top counts that from the design's mean clock arrival, and the clock
+# budget lets this partition's mean land up to 25 ps later. The hold check
+# here therefore takes the ready 25 ps early.
 set ready_max 600
-set ready_min 0
+set ready_min -25
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -24,6 +24,18 @@ it, so the internal term is 0 for them and the effective arrival equals the
 pin arrival. The same fakeram view serves every corner, so every figure that
 depends on the SRAM timing is an estimate.
 
+Every SRAM is clocked through a clock gate of its own, placed beside the
+macro's clock pin, and a BUFx4 between the two drives the pin, since the
+ICGx1 alone takes about 180 ps at SS to drive the macro's 25 fF. The pin
+arrival above is taken behind the gate and the buffer, so it includes their
+delay at each corner, and it is the SRAM pin, not the gate, that aims at T.
+The gate's own clock pin is therefore about 80 ps at SS ahead of its SRAM,
+and the gate's enable is timed there. The enable is the access itself
+(``ce``), which the macro's ``ce_in`` also receives, so the enable has about
+80 ps less than ``ce_in`` had before the gates. A gate counts as a node of
+its partition's tree and is no sink of it, so I(p) and the spread below take
+the SRAM pin behind it.
+
 For partition p, let I(p) be its own measured mean internal insertion, from its
 ``clk`` pin to its sinks, taken over every flip-flop and SRAM clock pin at
 effective latency. Its budget at the clock pin is

@@ -39,6 +39,14 @@ synchronizer is instantiated through a wrapper of our own: ``igs_sram_256x64``,
 flip-flops) and ``igs_reset_sync``. The instances in ``igs_top`` are
 ``u_slice_0`` to ``u_slice_3`` and ``u_est``.
 
+The SRAM wrappers clock their macro through a clock gate of their own
+(``u_gate_ram``), enabled by the access (``ce``), which also stays on the
+macro's ``ce_in``. The fakeram Liberty charges the clock pin's energy on every
+edge, with or without ``ce_in``, and a bank is accessed in about one cycle in
+ten, so the gate removes most of the macros' power. A macro's read data then
+holds its last word through cycles without access, and the design reads it
+only in the cycle after a read.
+
 Size
 ~~~~
 
@@ -80,8 +88,10 @@ Minimum reset lengths are 8 ns (8 ``clk`` cycles) for ``rst_n`` and 30 ns
 (3 ``pclk`` cycles) for ``presetn``. Both clocks run during reset.
 
 Every clock gate enable is ORed with its domain's synchronous reset, so a reset
-reaches registers behind closed gates. Clock gates are ``igs_clock_gate``
-instances with ``scan_en`` on the test enable.
+reaches registers behind closed gates. The SRAM gates are the exception,
+because a macro holds nothing that a reset sets: the banks are cleared by
+writes, which open their gate. Clock gates are ``igs_clock_gate`` instances
+with ``scan_en`` on the test enable.
 
 After a core reset every accumulate bank (slice 256x64 and estimator 256x64) is
 written with zeros, one word per bank per cycle, addresses 0 to 255, starting
@@ -507,7 +517,8 @@ plain channels                   9.288 um
 Each partition core is its routed cell area plus its SRAM area at 54%
 (slice) or 52% (estimator), and the die follows from the partitions, the
 spine and the edge bands. The derivation is in the "Floorplan" document.
-Later changes to the frozen design are made as ECOs on its databases.
+The one change to the RTL since then is the SRAM clock gates of release
+1.1, which changed no port and left the outline as it was.
 
 Clock distribution and latency budget
 -------------------------------------
@@ -518,7 +529,7 @@ interface edge) and a delayed branch for the top's own registers. Every
 flip-flop and SRAM clock pin at every level aims at one target arrival T,
 first set at 470 ps at SS against the 595 ps limit. Each partition's budget at
 its clock pin is T minus its own measured mean internal insertion, with SRAM
-clock pins counted at their effective latency. The spread inside a partition
+clock pins counted at their effective latency, through their clock gate. The spread inside a partition
 is held to 50 ps (limit 80 ps), and the flat arrival at each partition's clock
 pin must lie within 25 ps of its budget, so the skew across the design stays
 within 100 ps.

@@ -119,21 +119,23 @@ module igs_accum #(
     wire [63:0] wdata = write_zero ? 64'd0 : write_data;
 
     igs_sram_256x64 u_bank_0 (
-        .clk   (clk),
-        .ce    (write_0 | read_0),
-        .we    (write_0),
-        .addr  (addr_0),
-        .wdata (wdata),
-        .rdata (rdata_0)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (write_0 | read_0),
+        .we      (write_0),
+        .addr    (addr_0),
+        .wdata   (wdata),
+        .rdata   (rdata_0)
     );
 
     igs_sram_256x64 u_bank_1 (
-        .clk   (clk),
-        .ce    (write_1 | read_1),
-        .we    (write_1),
-        .addr  (addr_1),
-        .wdata (wdata),
-        .rdata (rdata_1)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (write_1 | read_1),
+        .we      (write_1),
+        .addr    (addr_1),
+        .wdata   (wdata),
+        .rdata   (rdata_1)
     );
 
     // Readout: the clear write of the word is in the cycle its data is out

@@ -83,21 +83,23 @@ module igs_est_report #(
     endgenerate
 
     igs_sram_256x128 u_result_even (
-        .clk   (clk),
-        .ce    ((write_en & ~write_bin[0]) | (issue & ~read_bin[0])),
-        .we    (write_en),
-        .addr  (bank_addr),
-        .wdata (bank_wdata),
-        .rdata (even_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      ((write_en & ~write_bin[0]) | (issue & ~read_bin[0])),
+        .we      (write_en),
+        .addr    (bank_addr),
+        .wdata   (bank_wdata),
+        .rdata   (even_rdata)
     );
 
     igs_sram_256x128 u_result_odd (
-        .clk   (clk),
-        .ce    ((write_en & write_bin[0]) | (issue & read_bin[0])),
-        .we    (write_en),
-        .addr  (bank_addr),
-        .wdata (bank_wdata),
-        .rdata (odd_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      ((write_en & write_bin[0]) | (issue & read_bin[0])),
+        .we      (write_en),
+        .addr    (bank_addr),
+        .wdata   (bank_wdata),
+        .rdata   (odd_rdata)
     );
 
     // Read data, taken the cycle after the bank read

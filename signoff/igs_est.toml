@@ -25,7 +25,7 @@ sdc = ["constraints/igs_est.sdc"]
 # Boundary budget of the partition pins, as the partition constraints derive it
 [[timing.port]]
 name = "rpt_ready"
-input_ns = [0.0, 0.6]
+input_ns = [-0.025, 0.6]
 
 [[timing.port]]
 name = "*"
@@ -44,3 +44,8 @@ reason = "scan flip-flops are swapped in and stitched by the partition flow afte
 what = "unread_input"
 names = ["win_bins[9]"]
 reason = "B = 512 arrives with zero low bits and the readout takes B - 1 modulo 512, so the estimator never reads the tenth bit"
+
+# Power at TT on the workload, release 1.1
+[[goal]]
+figure = "power_mw"
+max = 18.0

@@ -31,3 +31,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the partition flow after synthesis; the RTL ties scan_out low"
+
+# Power at TT on the workload, release 1.1
+[[goal]]
+figure = "power_mw"
+max = 19.5

@@ -127,3 +127,8 @@ reason = "The table index is the angle fraction r (0 to 255) or 256 - r (1 to 25
 [power]
 workload = "test=workload"
 to_ns = "workload_end_ns"
+
+# Power at TT on the workload, release 1.1
+[[goal]]
+figure = "power_mw"
+max = 112

@@ -38,6 +38,54 @@ if {[info exists ::env(IGS_LEAF_CENTERING)] && $::env(IGS_LEAF_CENTERING)} {
     source flow/scripts/leaf_centering.tcl
 }
 
+# Flip-flops on branch nets
+# The tree builder can leave a flip-flop on a net that also drives the next
+# level of buffers, which clocks it one or more levels early: in the slice,
+# ref_q_q[21] came 50 ps ahead of the mean, and the spread rose to 84 ps
+# against the 80 ps limit. Each such flip-flop is moved down the tree, to the
+# nearest buffer at every level, until it reaches a leaf net.
+proc igs_tree_buffers {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[string match sram_clock_* [$inst getName]] || [string match clkload* [$inst getName]]} continue
+        if {[[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {![llength [igs_tree_buffers $net]]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![string match {*DF*} [$master getName]]} continue
+        lassign [$iterm getAvgXY] placed flop_x flop_y
+        set leaf $net
+        while {[llength [set buffers [igs_tree_buffers $leaf]]]} {
+            set nearest ""
+            foreach buffer $buffers {
+                lassign [[$buffer findITerm A] getAvgXY] placed x y
+                set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set leaf [[$buffer findITerm Y] getNet]
+                }
+            }
+        }
+        $iterm disconnect
+        $iterm connect $leaf
+        utl::info FLW 756 "Clock tree: [[$iterm getInst] getName] moved from [$net getName] to [$leaf getName]"
+        incr moved
+    }
+}
+utl::info FLW 760 "Clock tree: $moved flip-flops moved from branch nets to leaf nets"
+
 # Port budgets against the built tree
 # The SDC's input and output delays count from the mean clock arrival at the
 # registers, which exists only once the tree is built.
@@ -107,39 +155,49 @@ proc igs_flop_arrivals {} {
 set flop_times [igs_flop_arrivals]
 set flop_mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
 
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # The register tree has few leaves near the SRAMs, and a buffer hung on a
-# distant leaf left them 20 to 70 ps late. Each SRAM is therefore fed by a
-# short chain of buffers beside its pin, from the nearest tree net that
-# arrives early enough. Buffers are added to the chain while that brings the
-# SRAM's arrival closer to the flip-flops' mean.
+# distant leaf left them 20 to 70 ps late. Each SRAM's clock gate is
+# therefore fed by a short chain of buffers beside it, from the nearest tree
+# net that arrives early enough. Buffers are added to the chain while that
+# brings the SRAM clock pin, behind its gate and the gate's buffer, closer to
+# the flip-flops' mean. The gate's own clock pin then arrives about 80 ps
+# ahead of its SRAM, and its enable is timed there.
 set db [ord::get_db]
 set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
 set index 0
 foreach entry $::igs_sram_clocks {
-    lassign $entry sram_name root_name
+    lassign $entry sram_name root_name gate_name
     set sram [$block findInst $sram_name]
-    set clock_pin [$sram findITerm clk]
+    set gate [$block findInst $gate_name]
+    set gate_clock [$gate findITerm CLK]
     set sram_pin [sta::find_pin "$sram_name/clk"]
-    lassign [$clock_pin getAvgXY] placed pin_x pin_y
+    lassign [[$sram findITerm clk] getAvgXY] placed pin_x pin_y
 
-    # Just outside the SRAM halo, level with the pin
-    set box [$sram getBBox]
-    set gap [expr {round(2.0 * $dbu)}]
-    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-        set chain_x [expr {[$box xMin] - $gap - [$chain_master getWidth]}]
+    # Beside the gate, on its side of the SRAM
+    lassign [$gate_clock getAvgXY] placed gate_x gate_y
+    if {abs($pin_x - [[$sram getBBox] xMin]) < abs($pin_x - [[$sram getBBox] xMax])} {
+        set chain_x [expr {[[$gate getBBox] xMin] - [$chain_master getWidth]}]
     } else {
-        set chain_x [expr {[$box xMax] + $gap}]
+        set chain_x [expr {[[$gate getBBox] xMax]}]
     }
 
-    # Nearest tree net at least 40 ps ahead of the mean
+    # Delay of the gate and its buffer at the slow corner, with the gate on
+    # the tree's root net for the measurement
+    $gate_clock connect [$block findNet $root_name]
+    estimate_parasitics -placement
+    set gate_delay [expr {[igs_arrival $sram_pin] - [igs_arrival [sta::find_pin "$gate_name/CLK"]]}]
+    $gate_clock disconnect
+
+    # Nearest tree net at least 40 ps ahead of the mean, and the gate's delay
+    # more
     set source ""
     foreach candidate [lsort -integer -index 0 [igs_tree_nets [$block findNet $root_name] $pin_x $pin_y]] {
         lassign $candidate distance net driver
         set output [sta::find_pin "[$driver getName]/Y"]
         if {$output eq "" || $output eq "NULL"} continue
         set time [igs_arrival $output]
-        if {$time ne "" && $time < $flop_mean - 40.0} {
+        if {$time ne "" && $time < $flop_mean - 40.0 - $gate_delay} {
             set source $net
             break
         }
@@ -148,19 +206,19 @@ foreach entry $::igs_sram_clocks {
         utl::error FLW 753 "Clock tree: no tree net early enough for $sram_name"
     }
 
-    # Chain from the source net to the SRAM, grown at its head
-    set sram_net [odb::dbNet_create $block "sram_clock_${index}_0"]
-    $sram_net setSigType CLOCK
-    $clock_pin connect $sram_net
+    # Chain from the source net to the gate, grown at its head
+    set gate_net [odb::dbNet_create $block "sram_clock_${index}_0"]
+    $gate_net setSigType CLOCK
+    $gate_clock connect $gate_net
     set chain {}
-    set head_net $sram_net
+    set head_net $gate_net
     set best ""
     while {[llength $chain] < 10} {
         set stage [llength $chain]
         set buffer [odb::dbInst_create $block $chain_master "sram_clock_buffer_${index}_$stage"]
         [$buffer findITerm Y] connect $head_net
         [$buffer findITerm A] connect $source
-        $buffer setLocation $chain_x $pin_y
+        $buffer setLocation $chain_x $gate_y
         $buffer setPlacementStatus PLACED
         estimate_parasitics -placement
         set time [igs_arrival $sram_pin]
@@ -184,8 +242,10 @@ foreach entry $::igs_sram_clocks {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $head_net
     }
-    utl::info FLW 754 [format "Clock tree: %s fed from %s through %d buffers, %.1f ps against a mean of %.1f ps" \
-        $sram_name [$source getName] [llength $chain] [igs_arrival $sram_pin] $flop_mean]
+    set gate_delay [expr {[igs_arrival $sram_pin] - [igs_arrival [sta::find_pin "$gate_name/CLK"]]}]
+    utl::info FLW 754 [format "Clock tree: %s fed from %s through %d buffers and its gate (%.1f ps),\
+ %.1f ps against a mean of %.1f ps" \
+        $sram_name [$source getName] [llength $chain] $gate_delay [igs_arrival $sram_pin] $flop_mean]
     incr index
 }
 global_connect
