@@ -213,3 +213,27 @@ input wire counts to the pin there and to the inside in I(p). The mean arrival o
 still lies within 25 ps of T (446.5 to 471.1 ps), the design's skew is
 76.8 ps at SS and 67.5 ps at FF against 100 ps, and the largest insertion is
 501.9 ps against 595 ps.
+
+With the SRAM gates of release 1.1, the candidate build of commit cc15be4
+(slice run 14, estimator run 11, top run 17) measured, at SS in ps:
+
+====================================  =========  =========  ==========
+figure (SS)                           slice      estimator  top branch
+====================================  =========  =========  ==========
+mean internal insertion I(p)          237.2      260.8      n/a
+pin budget B(p) = T - I(p)            232.8      209.2      n/a
+pin, measured flat                    231.5 to   215.9      n/a
+                                      243.6
+mean of the sinks, flat               455.7 to   459.3      478.8
+                                      466.4
+internal sink spread                  49.4       35.6       54.3
+====================================  =========  =========  ==========
+
+Every partition pin lies within 11 ps of its budget, the design's skew is
+77.8 ps at SS and 55.7 ps at FF, and the largest insertion is 505.2 ps.
+The slice's sinks reach 28.2 ps ahead of its own mean, which breaks the
+first rule above by 3.2 ps, and that item stands open. The 249 ungated
+stream pin registers are held one buffer early by the register tree trim,
+and with the SRAM gates the gated branches came out later on average than
+in release 1.0.
+

@@ -3,7 +3,9 @@ Design review
 
 The architecture plan was reviewed against the customer's requirements before
 design work started, by working concrete cases through it. Findings R1 to R12
-come from the first review and S1 to S6 from a second one. Each was fixed in
+come from the first review, S1 to S6 from a second one, and T1 to T5 from the
+review of the SRAM clock gates of release 1.1, which changed the partitions'
+clock trees. Each was fixed in
 the plan or the specification, and no requirement was eased. A cover marked
 "planned" names a test or run that does not exist yet, and one marked "not
 run" names a test that is written but has no recorded run. The others pass:
@@ -171,3 +173,56 @@ under ``tests/``.
        their clock-to-output includes it, so the term is 0 for them.
      - Flat timing of top run 10, which counts every SRAM clock pin among
        the sinks of its partition (top clock budget record)
+   * - T1
+     - The ICGx1 of an SRAM gate drives the macro's 25 fF clock pin in about
+       180 ps at SS. With the gate alone driving the pin, the first tree
+       trial of the slice put every SRAM pin about 130 ps after the
+       flip-flops' mean, past the 80 ps limit on spread, and the read data
+       would come that much later into its one-cycle path to the write
+       data.
+     - serious
+     - A BUFx4 beside the pin drives it from the gate. The gate's clock pin
+       is held back from the tree builder and fed by a chain that brings
+       the SRAM pin, behind gate and buffer, to the flip-flops' mean.
+     - Tree log of each partition (FLW-0754), the sign-off clocks and slack
+       checks of each partition, flat timing
+   * - T2
+     - The gate's enable is the access (``ce``), timed at the gate's clock
+       pin, which now comes about 80 ps at SS ahead of the SRAM pin. In
+       release 1.0 the slice's ``ce_in`` had 132 ps of setup slack at the
+       SRAM pin, so the enable would keep about 50 ps less the gate's setup
+       time if nothing else moved.
+     - moderate
+     - The chain is sized to the SRAM pin, so the gate is never later than
+       the pin less its own delay. The routed slice gives the enable
+       +93.0 ps at its worst gate, the estimator +141.8 ps.
+     - Sign-off slack check of each partition, enable setup in the record
+       of the release 1.1 candidate build
+   * - T3
+     - ``rpt_ready`` has no register at the estimator's pin, and its input
+       delay counts from the design's mean clock arrival. At FF the
+       estimator's sinks came 16 ps after that mean in release 1.0 (301.3
+       against 285.0 ps), which the estimator's own run, counting from its
+       own mean, did not see: flat hold was +0.4 ps into
+       ``u_report/read_slot[1]``.
+     - moderate
+     - The estimator constraints time the ready's hold 25 ps early, the
+       window that the clock budget gives a partition's mean.
+     - Flat timing's boundary table (hold into ``u_est`` at FF)
+   * - T4
+     - The tree builder left one flip-flop of the slice (``ref_q_q[21]``) on
+       a branch net, 50 ps ahead of the mean and 29 ps ahead of every other
+       sink, which alone took the slice's spread to 79.5 ps against the
+       80 ps limit.
+     - moderate
+     - After the tree, every flip-flop on a net that also drives buffers of
+       the next level is moved down to a leaf net.
+     - Tree log (FLW-0760), sign-off clocks check of each partition
+   * - T5
+     - A mutant that holds an SRAM gate's enable or test enable open changes
+       no port, because the macro ignores a clock edge without ``ce_in``,
+       so no bench can catch it.
+     - minor
+     - None in the design. Such survivors are listed as unobservable in the
+       mutants record.
+     - Mutant check of each level

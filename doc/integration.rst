@@ -276,8 +276,15 @@ them, in the Liberty views as well, is an estimate.
 Open items
 ----------
 
-Every level signs off, and the release runs pass at every level. No item
-stands open.
+Every level of release 1.0 signs off, and its release runs pass at every
+level. No item of that release stands open.
+
+Release 1.1 is in preparation. It gates every SRAM's clock by its access,
+with no change at any port, and its candidate build gives 104.2 mW for the
+block at TT on the workload (17.6 mW each slice, 16.3 mW the estimator),
+against 153.0 mW here. Its open items are listed in the README. The views
+and figures in these notes stay those of release 1.0 until release 1.1 is
+built and signed off.
 
 Known limitations
 -----------------

@@ -38,6 +38,8 @@ run  level      stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      a
 12   igs_slice  final         +7.7      0         +6.5      0         0        2,768       54.27%  21,896
 13   igs_slice  final         +7.7      0         +6.5      0         0        2,768       54.27%  21,896
 10   igs_est    final         +54.4     0         +9.6      0         0        2,482       52.07%  18,676
+14   igs_slice  final         +6.8      0         +7.8      0         0        2,760       54.20%  21,828
+11   igs_est    final         +32.9     0         +10.4     0         0        2,483       52.07%  18,705
 ===  =========  ============  ========  ========  ========  ========  =======  ==========  ======  ======
 
 From run 9 the partitions run at ``NUM_CORES=7``, and final setup and hold
@@ -49,7 +51,9 @@ repeated both figure for figure, as did the rebuild of top run 14 at commit
 196a78c, the unbroken ``make all`` at commit 999afaa, the sign-off build
 at commit c8701dd and the release build at commit 1f4abf5. Slice run 13 repeats run 12 exactly (the same netlist and DEF).
 Estimator run 9 predates the shift-mode constraints of commit 0e9a490, so
-run 10 differs from it in placement and repair.
+run 10 differs from it in placement and repair. Slice run 14, estimator run
+11 and top run 17 are the candidate build of release 1.1 (commit cc15be4),
+with the SRAM clocks gated.
 
 The top's runs 1 to 6 are in the record of its placement. From run 7 on:
 
@@ -77,6 +81,7 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 14   igs_top  final         +5.2      0         +5.9      0         pass     4,720       39,134
 15   igs_top  final         +17.4     0         +7.3      0         pass     4,720       39,134
 16   igs_top  final         +16.5     0         +6.1      0         pass     4,720       39,134
+17   igs_top  final         +15.3     0         +6.3      0         pass     4,800       39,452
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
@@ -133,6 +138,12 @@ Records:
   run --release`` at every level, all passing, with the run table, the
   boundary table and the clock budget against measured insertion
   (``release_1.0.rst``)
+* Release 1.1 candidate: ``make all`` at commit cc15be4 from a fresh clone,
+  with the SRAM clocks gated by their access (slice run 14, estimator run
+  11, top run 17), its power before and after, the paths at the gates and
+  SRAMs, flat timing, the verdicts, whose one failed check was ``record``,
+  and the slice's clock tree item that stands open
+  (``release_1.1_candidate.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)

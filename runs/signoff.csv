@@ -4,10 +4,10 @@ igs_est,core_area_um2,13011.9
 igs_est,die_area_um2,13562
 igs_est,excepted_endpoints,0
 igs_est,exceptions,2
-igs_est,hold_slack_ns,0.009641
+igs_est,hold_slack_ns,0.010394
 igs_est,period_ns,1
-igs_est,power_mw,26.5531
-igs_est,setup_slack_ns,0.054441
+igs_est,power_mw,16.3426
+igs_est,setup_slack_ns,0.032918
 igs_est,synth_cells,16690
 igs_est,timed_endpoints,9507
 igs_est,wire_length_um,81113.9
@@ -18,7 +18,7 @@ igs_slice,excepted_endpoints,0
 igs_slice,exceptions,2
 igs_slice,hold_slack_ns,0.006545
 igs_slice,period_ns,1
-igs_slice,power_mw,27.468
+igs_slice,power_mw,17.5863
 igs_slice,setup_slack_ns,0.007674
 igs_slice,synth_cells,18749
 igs_slice,timed_endpoints,6993
@@ -33,7 +33,7 @@ igs_top,exceptions,8
 igs_top,hold_slack_ns,0.00606
 igs_top,max_delays_ns,1
 igs_top,period_ns,1
-igs_top,power_mw,153.034
+igs_top,power_mw,104.237
 igs_top,setup_slack_ns,0.016485
 igs_top,synth_cells,30848
 igs_top,timed_endpoints,12021

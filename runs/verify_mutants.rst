@@ -557,3 +557,35 @@ The release runs of release 1.0 give 28 of 30 and 14 of 20 for the slice
 and 29 of 30 and 14 of 20 for the estimator, where mutant 96 ran out of time
 again (record "Release 1.0").
 
+
+SRAM clock gates
+----------------
+
+Release 1.1 clocks every SRAM through a clock gate of its own inside its
+wrapper, and the benches and cases stay those of release 1.0. In the
+candidate build of commit cc15be4, and in a mutants run of the same RTL
+before it (scratch output folders), and in the release runs of that
+build, signoff drew the same mutants as in
+release 1.0 at both partitions, with the line numbers that the wrappers'
+new lines moved:
+
+=================================  ============  ============  ====
+figure                             slice         estimator     bar
+=================================  ============  ============  ====
+mutants, all                       28 of 30      29 of 30      26
+control mutants                    14 of 20      15 of 20      14
+lines, own bench alone             98.8%         99.7%         90%
+branches, own bench alone          98.4%         99.8%         90%
+=================================  ============  ============  ====
+
+The slice's survivors are the six of release 1.0 (96, 98, 99, 100, 102 and
+108). The estimator's control survivors are 92, 97, 100, 101 and 103, and
+mutant 96 proved equivalent in each of the three runs (15.5 s of CPU in
+the mutants run and 13.4 s in the release run, against the prover's limit
+of 20 s), so it was redrawn. Survivors 92 and 101 widen a
+result bank's ``ce``, which now also opens that bank's clock gate, and the
+extra read and the extra clock edge change no output. No drawn mutant sits
+in the new gates. A mutant that held one open would change no port either,
+because the macro ignores an edge without ``ce_in`` and the design reads a
+bank only in the cycle after a read ("Design review", T5). The top-level
+bench catches 28 of 30 and 19 of 20 at the top.

@@ -41,9 +41,10 @@ if {[info exists ::env(IGS_LEAF_CENTERING)] && $::env(IGS_LEAF_CENTERING)} {
 # Flip-flops on branch nets
 # The tree builder can leave a flip-flop on a net that also drives the next
 # level of buffers, which clocks it one or more levels early: in the slice,
-# ref_q_q[21] came 50 ps ahead of the mean, and the spread rose to 84 ps
-# against the 80 ps limit. Each such flip-flop is moved down the tree, to the
-# nearest buffer at every level, until it reaches a leaf net.
+# ref_q_q[21] came 50 ps ahead of the mean and 29 ps ahead of every other
+# sink, which alone took the spread to 79.5 ps against the 80 ps limit. Each
+# such flip-flop is moved down the tree, to the nearest buffer at every
+# level, until it reaches a leaf net.
 proc igs_tree_buffers {net} {
     set buffers {}
     foreach iterm [$net getITerms] {

@@ -49,6 +49,28 @@ only, so they are estimates.
 | DRC, LVS, routing | clean | pass at every level | slice 13, estimator 10, top 16 |
 | scan | 13 chains, shift of every chain | 5,856 bits through all 13 chains of the routed design pass | top 16 (`scripts/scan_shift.py`) |
 
+### Release 1.1, in preparation
+
+Release 1.1 gates the clock of every SRAM by its access, which takes the
+workload's power down by a third at every level, and gives the estimator's
+unregistered `rpt_ready` a hold margin by design. The design is commit
+`cc15be4`. Its first clean build (record "Release 1.1 candidate": `make all`
+from a fresh clone with an empty `build/` and `NUM_CORES=7`; slice run 14,
+estimator run 11, top run 17) meets the power goals and every target above
+but one project check, and is not the release build. The figures that
+changed:
+
+| target | specification or goal | release 1.0 | release 1.1 candidate |
+|---|---|---|---|
+| power at TT, workload | slice <= 19.5 mW, estimator <= 18.0 mW, top <= 112 mW (goals of release 1.1) | 27.47, 26.55, 153.03 mW | 17.59, 16.34, 104.24 mW |
+| setup at SS | slack >= 0 | slice +7.7, estimator +54.4, top +16.5 ps; flat +11.0 ps (func) | slice +6.8, estimator +32.9, top +15.3 ps; flat +10.1 ps (func), +74.1 ps (shift) |
+| hold at FF | slack >= 0 | flat +0.4 ps (`rpt_ready` into the estimator) | flat +2.6 ps (`ds_sos` into `g_gen[2].u_sos`); into the estimator +28.4 ps |
+| skew | <= 80 ps in a partition, <= 100 ps across | 76.8 ps across at SS | 35.7 ps estimator, 49.6 ps slices, 54.3 ps top, 77.8 ps across at SS (55.7 ps at FF) |
+| insertion, flat against budget | <= 595 ps; within 25 ps | 501.9 ps; +20.3 ps worst | 505.2 ps; +10.8 ps worst (slice 3) |
+| static IR drop, design sum | <= 3% | 1.70% VDD, 1.80% VSS | 1.55% VDD, 1.55% VSS |
+| control mutants, own bench | 70% | slice 70%, estimator 70% | slice 70%, estimator 75% |
+| project check: partition sinks within 25 ps of their mean | clock budget | pass | slice -28.2 ps (open, below) |
+
 The top's cell count is more than twice the 12,000-cell estimate, almost
 all in the eight reference generators (2,396 cells each). The spine that
 holds the top's logic grew from the planned 14 um to 25.92 um, and the die
@@ -67,23 +89,41 @@ and the scan shift of all 13 chains. `make check-handoff` reads every
 hand-off view back. Each partition is signed off on its own bench, whose
 `workload` run replays the pins of slice 0 or the estimator in the
 top-level workload cycle for cycle, and the top's sign-off still runs the
-top-level bench over both partitions where they stand. Nothing is pending,
-and `signoff/pending` was removed.
+top-level bench over both partitions where they stand. Nothing was pending
+at release 1.0.
 
-Thin margins:
+Thin margins of release 1.0:
 
 * Flat hold at FF is +0.4 ps on `rpt_ready` into
   `u_est/u_report/read_slot[1]`. The port's input delay counts from the
-  design's mean clock arrival, and the estimator's clock pin arrives 3.7 ps
-  later than in the sign-off build of `c8701dd`, because the top's trunk to
-  it was routed anew (record "Top run 16"). The path was not tuned.
+  design's mean clock arrival, and at FF the estimator's sinks came 16 ps
+  after that mean. Release 1.1 times this hold 25 ps early in the
+  estimator's constraints.
 * Both partitions meet the release bar for control mutants exactly, 14 of
-  20. The estimator's count rests on one equivalence proof (mutant 96) that
-  runs out of its CPU limit on a loaded machine. When it completes, the
-  estimator reaches 15 of 20.
+  20. The estimator's count rests on one equivalence proof (mutant 96),
+  which runs under a CPU limit of 20 s that signoff fixes and that
+  `patience` does not change. When it completes, the estimator reaches 15
+  of 20, as it did in both estimator runs of the release 1.1 candidate.
 * The top's ECO still moves one driver to SLVT for slew: the BUFx2 that fans
   the estimator's `rd_en` out to the four slices, at 299.2 ps against the
-  limit of 320 ps before the swap.
+  limit of 320 ps before the swap. In the release 1.1 candidate it moves
+  two (`place14897` at 295.1 ps and `place14613` at 291.5 ps before the
+  swap).
+
+**Release 1.1 is open.** In its candidate build every level passes every
+check of `signoff` but `record`, which compared the run with release 1.0's
+figures in `runs/signoff.csv`; the new figures were written with `signoff
+run --record` from that build, and the partitions' and the top's
+`--release` runs with them pass (record "Release 1.1 candidate"). One
+project check fails and stands in `tb/pending`: the slice's earliest sinks
+are 28.2 ps ahead of the slice's mean, against the 25 ps that the clock
+budget allows. The register tree trim sets the 249 stream pin registers one
+buffer early for the multiplier paths, and with the SRAM gates the rest of
+the tree came out later on average. Without the trim the slice meets the
+rule, but its setup is then -1.2 ps (one trial on the same placement). The
+release build, a clean rebuild of the commit that holds the recorded
+figures and the fix of this item, has not been run. Flat hold at FF is
++2.6 ps at its worst, from the top port `ds_sos`.
 
 ## Building and testing
 
@@ -120,12 +160,12 @@ exactly.
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; `igs_params.vh` sets `LANES` |
-| `tb/` | top-level testbench and simulation models of the macros |
+| `tb/` | top-level testbench, simulation models of the macros, and the open items (`tb/pending`) |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | unit tests, the four-state reset check, the generated cases |
 | `constraints/` | SDC per level, both modes |
 | `flow/` | ORFS configurations and Tcl hooks per level |
-| `scripts/` | project checks (floorplan, scan shift, CI gates) |
-| `signoff/` | sign-off configurations, locked limits, open items |
+| `scripts/` | project checks (floorplan, scan shift, CI gates) and the power table of a run record |
+| `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification, interface, integration notes, clock budget, floorplan, design review |
 | `runs/` | run table, run records and layout pictures |
