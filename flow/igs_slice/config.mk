@@ -24,9 +24,18 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 
 # Corners
+# SLVT is left out of synthesis and offered to timing repair only, from the
+# floorplan on, as in the top. It closes the multiplier paths from the
+# ungated stream pin registers, which the register tree trim below did
+# until the SRAM gates of release 1.1.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+SLICE_SLVT_SLOW = $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T))
+SLICE_SLVT_FAST = $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLVT_SLOW) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_SLVT_FAST) $(ADDITIONAL_LIBS)
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = flow/scripts/outline.tcl
@@ -64,8 +73,10 @@ export POST_CTS_TCL = flow/scripts/cts_post.tcl
 # run 10, over the 60 ps that sign-off allows.
 export CTS_CLUSTER_DIAMETER = 30
 export IGS_LEAF_CENTERING = 1
-# Delay buffers taken off the register tree's head after the tree is built
-export IGS_REGISTER_TREE_TRIM = 1
+# Delay buffers taken off the register tree's head after the tree is built.
+# One put the stream pin registers 28 ps ahead of the slice's mean in the
+# release 1.1 candidate, past the 25 ps of the clock budget, so none is.
+export IGS_REGISTER_TREE_TRIM = 0
 # Hold is repaired at both corners to 15 ps, since flat timing at the top
 # reads hold inside a partition a few ps worse than the partition run does.
 export HOLD_SLACK_MARGIN = 15

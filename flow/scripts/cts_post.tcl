@@ -6,11 +6,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Register tree delay
 # The tree builder puts a chain of delay buffers ahead of the register tree
 # to match its estimate of the clock gates' insertion. IGS_REGISTER_TREE_TRIM
-# takes that many buffers off the end of the chain. In the slice, the
-# ungated stream pin registers launch the longest paths into gated
-# multiplier stages, and every path into the ungated registers has over
-# 200 ps to spare, so the register tree is better one buffer (about 27 ps)
-# early than on the mean.
+# takes that many buffers off the end of the chain (about 27 ps each), for a
+# register tree whose registers launch the longest paths into gated stages
+# and have time to spare on the paths into them. Each sink must still stay
+# within 25 ps of the mean.
 set trim [expr {[info exists ::env(IGS_REGISTER_TREE_TRIM)] ? $::env(IGS_REGISTER_TREE_TRIM) : 0}]
 for {set count 0} {$count < $trim} {incr count} {
     set register_net [$block findNet "[lindex $::igs_sram_clocks 0 1]_regs"]

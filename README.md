@@ -69,7 +69,7 @@ changed:
 | insertion, flat against budget | <= 595 ps; within 25 ps | 501.9 ps; +20.3 ps worst | 505.2 ps; +10.8 ps worst (slice 3) |
 | static IR drop, design sum | <= 3% | 1.70% VDD, 1.80% VSS | 1.55% VDD, 1.55% VSS |
 | control mutants, own bench | 70% | slice 70%, estimator 70% | slice 70%, estimator 75% |
-| project check: partition sinks within 25 ps of their mean | clock budget | pass | slice -28.2 ps (open, below) |
+| project check: partition sinks within 25 ps of their mean | clock budget | pass | slice -28.2 ps, open (below) |
 
 The top's cell count is more than twice the 12,000-cell estimate, almost
 all in the eight reference generators (2,396 cells each). The spine that
@@ -112,9 +112,9 @@ Thin margins of release 1.0:
 
 **Release 1.1 is open.** In its candidate build every level passes every
 check of `signoff` but `record`, which compared the run with release 1.0's
-figures in `runs/signoff.csv`; the new figures were written with `signoff
-run --record` from that build, and the partitions' and the top's
-`--release` runs with them pass (record "Release 1.1 candidate"). One
+figures in `runs/signoff.csv`. The new figures were written with `signoff
+run --record` from that build, and the `--release` runs of all three levels
+with them pass (record "Release 1.1 candidate"). One
 project check fails and stands in `tb/pending`: the slice's earliest sinks
 are 28.2 ps ahead of the slice's mean, against the 25 ps that the clock
 budget allows. The register tree trim sets the 249 stream pin registers one
