@@ -225,18 +225,60 @@ multiplies the tools' wall-clock time-outs and does not reach that limit,
 so the configurations set none. The estimator's release run shared the
 machine with the top's flow and the slice's release run.
 
+The slice's tree check
+----------------------
+
+The trim that ``cts_post.tcl`` applies to the slice (``IGS_REGISTER_TREE_TRIM
+= 1``) takes one BUFx24 stage, about 27 ps, off the head of the ungated
+register tree, so that the stream pin registers launch the multiplier paths
+early. Grouped by the clock gate above them, the routed candidate slice
+gives, at SS from its pin (``scripts/check_clock_tree.tcl`` basis):
+
+====================================  =======  ============  ===============
+sinks                                 count    mean          range
+====================================  =======  ============  ===============
+ungated register tree (trimmed)       249      220.1 ps      214.3..226.9 ps
+earliest gated group (lane 1          64       229.9 ps      223.6..236.3 ps
+``old_sum``)
+latest gated group (lane 1            44       261.6 ps      260.2..263.6 ps
+``product_i``)
+all sinks                             1561     242.5 ps      214.3..263.6 ps
+====================================  =======  ============  ===============
+
+Three ways were tried, each a clean build of the slice from the same
+commit's placement or from a fresh clone (scratch folders):
+
+=======================================  ==============  =============
+slice                                    sinks about     final setup
+                                         their mean      (flow)
+=======================================  ==============  =============
+candidate, trim of one buffer            -28.2/+21.1 ps  +6.8 ps
+no trim, LVT and RVT only                -23.3/+19.0 ps  -1.2 ps
+no trim, SLVT offered to repair          -19.8/+20.4 ps  +8.0 ps
+=======================================  ==============  =============
+
+A fourth attempt, a BUFx4 at the head of each leaf net more than 22 ps
+early, added 43 ps to a leaf of about 50 flip-flops instead of the 15 to
+20 ps planned, and was stopped at the tree. The third row is commit
+b4b189f: the slice with it has 3.2% SLVT cells (675 of 20,914), 3.69% hold
+buffers, 53.34% utilization and a tree spread of 40.2 ps. Its sign-off
+figures were written to ``runs/signoff.csv`` with ``--record`` from that
+build (``--only placement,routing,slack,power,size,exceptions,clocks,electrical``,
+all passing): setup +8.0 ps, power 17.32 mW, clock slew 28.4 ps at TT and
+port registers within 16.3 ps of the mean. Its hold is +0.05 ps at SS and
++2.4 ps at FF, from the input pin ``in_res_q[6]`` into ``in_res_q_q[6]``:
+without the trim the stream pin registers are no longer early, so the 35 ps
+of minimum input delay is nearly all the margin there. In the flat top that
+path starts at a top register next to the slice's pin, and its flat hold
+has not been measured. The top and flat timing have not been rebuilt on
+it.
+
 What was not done
 -----------------
 
 * The release build itself: a clean rebuild of the commit that holds the
   recorded figures, with ``make all`` and ``--release`` at every level.
-* The slice's clock tree rule, listed in ``tb/pending``. We tried the slice
-  without the register tree trim on this build's placement, from the tree
-  on (scratch, not kept): the sinks then lay within -23.3 and +19.0 ps of
-  their mean and passed the rule, but the flow's final setup was -1.2 ps,
-  on ``in_res_i_q[4]`` to ``g_lane[1].u_lane/iq_low[19]``, against +6.8 ps
-  with the trim. A first attempt at delaying early leaf nets behind a BUFx4
-  at their head added 43 ps to a leaf of about 50 flip-flops instead of the
-  planned 15 to 20 ps, and was stopped at the tree.
+* The slice's clock tree rule stays in ``tb/pending`` until a whole
+  ``make signoff`` of commit b4b189f or later confirms the fix above.
 * The layout pictures and the hand-off record stay those of release 1.0.
 * The flat hold at FF of +2.6 ps on ``ds_sos`` was not looked into.

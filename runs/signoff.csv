@@ -11,18 +11,18 @@ igs_est,setup_slack_ns,0.032918
 igs_est,synth_cells,16690
 igs_est,timed_endpoints,9507
 igs_est,wire_length_um,81113.9
-igs_slice,cell_area_um2,2767.84
+igs_slice,cell_area_um2,2671.51
 igs_slice,core_area_um2,10361.1
 igs_slice,die_area_um2,10824.2
 igs_slice,excepted_endpoints,0
 igs_slice,exceptions,2
-igs_slice,hold_slack_ns,0.006545
+igs_slice,hold_slack_ns,5.3e-05
 igs_slice,period_ns,1
-igs_slice,power_mw,17.5863
-igs_slice,setup_slack_ns,0.007674
-igs_slice,synth_cells,18749
+igs_slice,power_mw,17.3234
+igs_slice,setup_slack_ns,0.008029
+igs_slice,synth_cells,18753
 igs_slice,timed_endpoints,6993
-igs_slice,wire_length_um,99295
+igs_slice,wire_length_um,97067.2
 igs_top,bench_symbol_cycles,3840
 igs_top,bench_workload_end_ns,51994
 igs_top,cell_area_um2,4720.38
