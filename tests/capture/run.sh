@@ -1,5 +1,13 @@
 #!/bin/sh
 # Partition workload cases, from the pins in the top-level workload run
+#
+# The run captures the pins of slice 0 and of the estimator in the top-level
+# workload case and compares them with the committed cases (CASES, by default
+# tests/cases) by tests/capture/compare_cases.py: equal, except in edges where
+# the partition benches judge no value. The committed cases were written by this
+# script from the release 1.0 RTL and are held unchanged; since the SRAM clock
+# gates of release 1.1 the run gives other values in some edges where rd_data
+# and rpt_data are not defined. WRITE_CASES=FOLDER writes the new cases there.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -15,8 +23,8 @@ seed=${SEED:-1}
 cases=${CASES:-tests/cases}
 period_ns=1.0
 
-rm -rf "$build/cases"
-mkdir -p "$cases" "$build/cases/slice_workload" "$build/cases/est_workload"
+rm -rf "$build/cases" "$build/bad"
+mkdir -p "$build/cases/slice_workload" "$build/cases/est_workload"
 
 # Build
 # The options are those of tb/run_bench.sh, with the capture modules bound in.
@@ -54,8 +62,42 @@ for group in events residual; do
 done
 
 # Cases
-for part in slice_workload est_workload; do
-    rm -rf "${cases:?}/$part"
-    cp -r "$build/cases/$part" "$cases/$part"
-done
-du -b "$cases"/slice_workload/*.hex "$cases"/est_workload/*.hex
+if [ -n "${WRITE_CASES:-}" ]; then
+    for part in slice_workload est_workload; do
+        rm -rf "${WRITE_CASES:?}/$part"
+        mkdir -p "$WRITE_CASES"
+        cp -r "$build/cases/$part" "$WRITE_CASES/$part"
+    done
+    du -b "$WRITE_CASES"/slice_workload/*.hex "$WRITE_CASES"/est_workload/*.hex
+fi
+python3 tests/capture/compare_cases.py "$build/cases" "$cases"
+compared=$?
+
+# Bad inputs: each spoiled copy of the committed cases must fail the
+# comparison, with the status given.
+spoil() {
+    name=$1 expected=$2 file=$3 edit=$4
+    rm -rf "$build/bad/$name"
+    mkdir -p "$build/bad"
+    cp -r "$cases" "$build/bad/$name"
+    if [ -n "$edit" ]; then
+        sed -i "$edit" "$build/bad/$name/$file"
+    else
+        rm "$build/bad/$name/$file"
+    fi
+    python3 tests/capture/compare_cases.py "$build/cases" "$build/bad/$name" >"$build/bad/$name.log" 2>&1
+    code=$?
+    if [ $code -ne "$expected" ]; then
+        echo "bad input $name: the comparison exited $code, expected $expected, see $build/bad/$name.log"
+        compared=1
+    else
+        echo "bad input $name: exit $code, as expected ($(tail -n 1 "$build/bad/$name.log"))"
+    fi
+}
+# A judged rd_data answer (line 2001 holds edge 44779's), a judged report
+# beat (line 1001), an input record (line 100) and a missing file
+spoil rd_data 1 slice_workload/rd_data.hex '2001s/.$/0/;2001s/00$/01/'
+spoil rpt_data 1 est_workload/rpt_data.hex '1001s/.$/0/;1001s/00$/01/'
+spoil events 1 slice_workload/events.hex '100s/.$/0/;100s/00$/01/'
+spoil missing 2 est_workload/status.hex ''
+exit $compared

@@ -154,7 +154,7 @@ and Python 3 with NumPy.
 | `tb/run_bench.sh` | the twelve bench runs in Verilator |
 | `python3 model/check_model.py` | the reference model's own tests |
 | `python3 model/gen_cases.py` | regenerates the top-level cases in `tests/cases/` |
-| `make partition-cases` | regenerates the partition benches' workload cases from the top-level workload run |
+| `make partition-cases` | captures the partition pins in the top-level workload run and compares them with the committed workload cases, which stay as written from the release 1.0 RTL (`WRITE_CASES=FOLDER` writes the new capture there); run by `.ci/run` as `test_capture` |
 
 Every figure above was made with `NUM_CORES=7`, at which the flow repeats
 exactly.
