@@ -115,7 +115,7 @@ check of `signoff` but `record`, which compared the run with release 1.0's
 figures in `runs/signoff.csv`. The new figures were written with `signoff
 run --record` from that build, and the `--release` runs of all three levels
 with them pass (record "Release 1.1 candidate"). One
-project check fails and stands in `tb/pending`: the slice's earliest sinks
+project check failed there and stood in `tb/pending`: the slice's earliest sinks
 are 28.2 ps ahead of the slice's mean, against the 25 ps that the clock
 budget allows. The register tree trim set the 249 stream pin registers one
 buffer early for the multiplier paths, and with the SRAM gates the rest of
@@ -126,8 +126,10 @@ timing repair, as the top does. A clean build of the slice with those
 settings passes the rule (-19.8/+20.4 ps) with the flow's final setup at
 +8.0 ps and 3.2% SLVT cells, but its hold at the stream input pins is only
 +0.05 ps at SS and +2.4 ps at FF, and no whole `make signoff` of that design
-has run yet, so the item stays open. The release build, a clean rebuild of the
-commit that holds the recorded figures and this fix, has not been run. Flat
+had run. The row is taken out of `tb/pending` for the release build, a clean
+rebuild of the commit that holds the recorded figures and this fix, whose
+check decides the item: should it fail there, the row goes back with that
+build's figure. That build has not been run yet. Flat
 hold at FF is +2.6 ps at its worst in the candidate, from the top port
 `ds_sos`.
 
