@@ -6,8 +6,8 @@ partitions have unlike trees. The slices are wide and flat with four small
 SRAMs each, and the estimator is tall and narrow with two large and two small
 SRAMs. Every data path between the levels runs from a flip-flop to a
 flip-flop, so what matters at a boundary is the difference of the two clock
-arrivals. We therefore give every sink in the design the same target and let
-each partition's pin budget absorb its own internal insertion.
+arrivals. Every sink in the design therefore gets the same target, and
+each partition's pin budget absorbs its own internal insertion.
 
 Method
 ------
@@ -214,26 +214,28 @@ still lies within 25 ps of T (446.5 to 471.1 ps), the design's skew is
 76.8 ps at SS and 67.5 ps at FF against 100 ps, and the largest insertion is
 501.9 ps against 595 ps.
 
-With the SRAM gates of release 1.1, the candidate build of commit cc15be4
-(slice run 14, estimator run 11, top run 17) measured, at SS in ps:
+Release 1.1 gates every SRAM's clock by its access. Its release build
+(slice run 15, estimator run 11, top run 18; record "Release 1.1")
+measured, from flat timing at SS in ps from the ``clk`` port (pin budgets
+and sink means; FF for hold):
 
-====================================  =========  =========  ==========
-figure (SS)                           slice      estimator  top branch
-====================================  =========  =========  ==========
-mean internal insertion I(p)          237.2      260.8      n/a
-pin budget B(p) = T - I(p)            232.8      209.2      n/a
-pin, measured flat                    231.5 to   215.9      n/a
-                                      243.6
-mean of the sinks, flat               455.7 to   459.3      478.8
-                                      466.4
-internal sink spread                  49.4       35.6       54.3
-====================================  =========  =========  ==========
+=========  ======  ========  ==========  ===========  =======  ==========  ==========
+group      budget  pin       inside,     inside,      spread   hold into   hold out
+           B(p)    measured  planned     measured                (FF)        (FF)
+=========  ======  ========  ==========  ===========  =======  ==========  ==========
+u_est      209.2   205.5     260.8       243.1        35.7     +30.8       +63.6
+u_slice_0  229.9   228.7     240.1       227.5        40.2     +7.7        +116.2
+u_slice_1  229.9   232.7     240.1       225.9        40.2     +24.6       +86.5
+u_slice_2  229.9   228.8     240.1       227.4        40.2     +7.7        +123.9
+u_slice_3  229.9   232.5     240.1       225.9        40.2     +7.1        +90.2
+top        470.0   -         -           466.1 mean   53.7     -           -
+=========  ======  ========  ==========  ===========  =======  ==========  ==========
 
-Every partition pin lies within 11 ps of its budget, the design's skew is
-77.8 ps at SS and 55.7 ps at FF, and the largest insertion is 505.2 ps.
-The slice's sinks reach 28.2 ps ahead of its own mean, which breaks the
-first rule above by 3.2 ps, and that item stands open. The 249 ungated
-stream pin registers are held one buffer early by the register tree trim,
-and with the SRAM gates the gated branches came out later on average than
-in release 1.0.
-
+Every partition pin lies within 4 ps of its budget (estimator -3.7 ps,
+slices -1.2 to +2.8 ps), and the top's registers are 3.9 ps before T. The
+design's skew is 65.4 ps at SS and 43.1 ps at FF, and the largest insertion
+495.3 ps. Inside each partition the sinks lie within 25 ps of their own
+mean on the routed layout (slice -19.8/+20.4 ps, estimator -18.7/+16.9 ps,
+``scripts/check_clock_tree.tcl``), where the candidate build of commit
+cc15be4 had the slice at -28.2 ps with its register tree trim. The slice
+now has no trim and offers SLVT cells to its timing repair.

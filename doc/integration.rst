@@ -5,8 +5,8 @@ The interference group sounding engine (``igs_top``) is one hard macro of
 373.68 x 186.84 um in ASAP7, with two clocks, two asynchronous resets and four
 functional interfaces. The behavior at the ports is defined in the
 "Interface" document. The figures here come from the release build of
-release 1.0, commit 1f4abf5 (top run 16 with slice run 13 and estimator run
-10), in which every level signs off. Every SRAM timing in it rests on typical-only views.
+release 1.1, commit c6ea663 (top run 18 with slice run 15 and estimator run
+11), in which every level signs off. Every SRAM timing in it rests on typical-only views.
 
 Clocks
 ------
@@ -23,26 +23,26 @@ Every flip-flop and SRAM clock pin in the block is balanced to one target
 arrival T after the ``clk`` pin, set at 470 ps at SS. The port budgets count
 from the mean clock arrival at the top's own registers, which hold the stream
 input registers, and not from the pin. The chip must therefore deliver
-``clk`` to our pin early by that mean arrival, so that our registers see the
-edge together with the chip registers that drive and receive our ports. In
-other words, the chip's tree should treat our ``clk`` pin as one sink whose
+``clk`` to the block's pin early by that mean arrival, so that its registers see the
+edge together with the chip registers that drive and receive its ports. In
+other words, the chip's tree should treat the block's ``clk`` pin as one sink whose
 insertion delay is the figure below at each corner. The same holds in scan
 shift.
 
 =========================================  ===============  ===============
 arrival after the ``clk`` pin              SS               FF
 =========================================  ===============  ===============
-top's own registers, mean (deliver early   470.8 ps         285.1 ps
+top's own registers, mean (deliver early   466.1 ps         281.4 ps
 by this)
-estimator registers (report outputs),      471.1 ps         301.3 ps
+estimator registers (report outputs),      448.6 ps         285.6 ps
 mean
-every register of the block                425.1 to         255.2 to
-                                           501.9 ps         322.6 ps
-skew across the block                      76.8 ps          67.5 ps
+every register of the block                429.9 to         262.0 to
+                                           495.3 ps         305.1 ps
+skew across the block                      65.4 ps          43.1 ps
 =========================================  ===============  ===============
 
 These come from flat timing of the release build over both levels. At TT
-the top's sign-off run gives a mean arrival of 352.3 ps at its port
+the top's sign-off run gives a mean arrival of 348.2 ps at its port
 registers. The method
 and the per-partition budgets are in the "Clock latency budget" document.
 
@@ -50,11 +50,11 @@ If the chip delivers ``clk`` early by more than the mean arrival, by a margin
 E, the inputs lose E of their setup budget and the outputs lose E of their
 hold margin. A delivery later than the mean arrival costs the outputs setup
 and the inputs hold in the same way. For example, a delivery that matches
-the SS figure but stays 470 ps early at FF takes 186 ps from the hold margin
+the SS figure but stays 466 ps early at FF takes 185 ps from the hold margin
 of every output at FF.
 
 The APB budgets count from the mean arrival of ``pclk`` at the bridge
-registers, 67.3 ps at SS, 51.4 ps at TT and 42.3 ps at FF (the release build). The
+registers, 67.0 ps at SS, 51.1 ps at TT and 42.0 ps at FF (the release build). The
 budgets are 4.0 ns, so ``pclk`` needs no early delivery.
 
 Port timing
@@ -191,16 +191,16 @@ clocks run at the shift rate or are stopped.
 ==========  ==========================  =====  ========  ===========
 top chain   owner                       clock  length    run
 ==========  ==========================  =====  ========  ===========
-0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 16
-1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 16
-8           estimator chain 0           clk    1,056     top run 16
-9           estimator chain 1           clk    1,055     top run 16
-10, 11      top                         clk    1,219     top run 16
-12          top (APB bridge)            pclk   75        top run 16
+0, 2, 4, 6  chain 0 of slices 0 to 3    clk    777       top run 18
+1, 3, 5, 7  chain 1 of slices 0 to 3    clk    776       top run 18
+8           estimator chain 0           clk    1,056     top run 18
+9           estimator chain 1           clk    1,055     top run 18
+10, 11      top                         clk    1,219     top run 18
+12          top (APB bridge)            pclk   75        top run 18
 ==========  ==========================  =====  ========  ===========
 
 The lengths come from the scan shift simulation of the routed design, which
-passed through all 13 chains in top runs 8 to 16 (5,856 bits in the release
+passed through all 13 chains in top runs 8 to 18 (5,856 bits in the release
 build). The
 longest chain takes 1,219 shift cycles (12.2 us) to load.
 
@@ -218,18 +218,18 @@ figure                                 value                       run
 static IR budget of the block, from    3% of the supply, 1.5% in   specification's
 its M9 pins                            the partitions and 1.5%     limit
                                        in the top
-IR drop, slice                         0.50% VDD, 0.51% VSS        slice run 13
-IR drop, estimator                     0.44% VDD, 0.70% VSS        estimator run 10
-IR drop, top                           1.20% VDD, 1.10% VSS        top run 16
-power at TT, workload, each slice      27.5 mW                     slice run 13
-power at TT, workload, estimator       26.6 mW                     estimator run 10
-power of the block at TT, workload     153.0 mW, of which the      top run 16
-                                       partitions take 136.4 mW
+IR drop, slice                         0.39% VDD, 0.42% VSS        slice run 15
+IR drop, estimator                     0.52% VDD, 0.55% VSS        estimator run 11
+IR drop, top                           0.82% VDD, 0.85% VSS        top run 18
+power at TT, workload, each slice      17.3 mW                     slice run 15
+power at TT, workload, estimator       16.3 mW                     estimator run 11
+power of the block at TT, workload     102.5 mW, of which the      top run 18
+                                       partitions take 85.6 mW
 SRAM power taken for IR                43 mW for the 20 macros     estimate
 =====================================  ==========================  ====================
 
 Each level stays within its 1.5% share, and the design's drop, the top's
-worst plus a partition's, comes to 1.70% on VDD and 1.80% on VSS, within
+worst plus a partition's, comes to 1.34% on VDD and 1.40% on VSS, within
 the block's 3% (the release build, ``make check-ir-sum``). Each partition's
 power comes from its own bench's ``workload`` run, which replays the pins of
 that partition in the block's workload.
@@ -276,15 +276,11 @@ them, in the Liberty views as well, is an estimate.
 Open items
 ----------
 
-Every level of release 1.0 signs off, and its release runs pass at every
-level. No item of that release stands open.
-
-Release 1.1 is in preparation. It gates every SRAM's clock by its access,
-with no change at any port, and its candidate build gives 104.2 mW for the
-block at TT on the workload (17.6 mW each slice, 16.3 mW the estimator),
-against 153.0 mW here. Its open items are listed in the README. The views
-and figures in these notes stay those of release 1.0 until release 1.1 is
-built and signed off.
+Every level of release 1.1 signs off, and its release runs pass at every
+level. No item of that release stands open. Release 1.1 gates every SRAM's
+clock by its access, with no change at any port, value or cycle at a port,
+and takes the block from 153.0 mW (release 1.0, commit 1f4abf5) to 102.5 mW
+at TT on the workload.
 
 Known limitations
 -----------------
@@ -295,5 +291,6 @@ Known limitations
   report, and a transfer pending across it may or may not have taken effect.
 * After a core reset the block accepts nothing for up to 272 ``clk`` cycles.
 * Flat hold at FF from ``rpt_ready`` into the report register is met by
-  0.4 ps. The sink must drive ``rpt_ready`` from a register clocked at the
-  block's mean arrival, as the port timing above assumes.
+  30.8 ps (release 1.0: 0.4 ps). The sink must still drive ``rpt_ready``
+  from a register clocked at the block's mean arrival, as the port timing
+  above assumes.

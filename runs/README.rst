@@ -40,6 +40,7 @@ run  level      stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      a
 10   igs_est    final         +54.4     0         +9.6      0         0        2,482       52.07%  18,676
 14   igs_slice  final         +6.8      0         +7.8      0         0        2,760       54.20%  21,828
 11   igs_est    final         +32.9     0         +10.4     0         0        2,483       52.07%  18,705
+15   igs_slice  final         +8.0      0         +2.4      0         0        2,672       53.34%  20,914
 ===  =========  ============  ========  ========  ========  ========  =======  ==========  ======  ======
 
 From run 9 the partitions run at ``NUM_CORES=7``, and final setup and hold
@@ -53,7 +54,12 @@ at commit c8701dd and the release build at commit 1f4abf5. Slice run 13 repeats 
 Estimator run 9 predates the shift-mode constraints of commit 0e9a490, so
 run 10 differs from it in placement and repair. Slice run 14, estimator run
 11 and top run 17 are the candidate build of release 1.1 (commit cc15be4),
-with the SRAM clocks gated.
+with the SRAM clocks gated. Slice run 15 has no register tree trim and
+offers SLVT cells to timing repair (commit b4b189f); the release build of
+release 1.1 at commit c6ea663 repeated it and estimator run 11 figure for
+figure (the same netlists and DEFs), with top run 18 on the new slice
+views. Slice run 15's hold at SS, which this table does not show, is
++0.05 ps (record "Release 1.1").
 
 The top's runs 1 to 6 are in the record of its placement. From run 7 on:
 
@@ -82,6 +88,7 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 15   igs_top  final         +17.4     0         +7.3      0         pass     4,720       39,134
 16   igs_top  final         +16.5     0         +6.1      0         pass     4,720       39,134
 17   igs_top  final         +15.3     0         +6.3      0         pass     4,800       39,452
+18   igs_top  final         +15.7     0         +5.3      0         pass     4,743       39,217
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
@@ -144,21 +151,26 @@ Records:
   SRAMs, flat timing, the verdicts, whose one failed check was ``record``,
   and the slice's clock tree item that stands open
   (``release_1.1_candidate.rst``)
+* Release 1.1: ``make all`` at commit c6ea663 from a fresh clone (slice
+  run 15, estimator run 11, top run 18), and ``signoff run --release`` at
+  every level, all passing, with the power tables before and after, the
+  paths at the gates and SRAMs, flat timing, the boundary table and the
+  clock budget against measured insertion (``release_1.1.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)
 
-The placed and routed partitions of release 1.0 (slice run 13 and estimator
-run 10, drawn by ``make pictures`` in the release build):
+The placed and routed partitions of release 1.1 (slice run 15 and estimator
+run 11, drawn by ``make pictures`` in the release build of commit c6ea663):
 
 .. image:: igs_slice_place.png
-   :alt: igs_slice after detailed placement, slice run 13
+   :alt: igs_slice after detailed placement, slice run 15
 
 .. image:: igs_est_place.png
-   :alt: igs_est after detailed placement, estimator run 10
+   :alt: igs_est after detailed placement, estimator run 11
 
 .. image:: igs_slice_route.png
-   :alt: igs_slice after detailed routing, slice run 13
+   :alt: igs_slice after detailed routing, slice run 15
 
 .. image:: igs_est_route.png
-   :alt: igs_est after detailed routing, estimator run 10
+   :alt: igs_est after detailed routing, estimator run 11

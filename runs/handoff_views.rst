@@ -32,8 +32,8 @@ The top's GDS holds both partitions' layouts, and the top's Liberty views are
 timed on the partitions' functional views of the same corner. Each SDC starts
 with a header that names its mode, so the integrator picks the mode by file.
 
-What we found
--------------
+Findings
+--------
 
 The partitions' views in ``build/top-views``, on which the top was built,
 are in the flow's mode, with ``scan_en`` free. The hand-off writes functional
@@ -147,6 +147,24 @@ timing that sign-off reported. Every SRAM timing in the Liberty views rests
 on the typical-only fakeram views, so those figures are estimates. The top's
 final netlist is the one that fails the bench (see the README), and it was handed
 off as it stands.
+
+Release 1.1
+-----------
+
+In the release build of release 1.1 (commit c6ea663; slice run 15,
+estimator run 11, top run 18) ``make handoff`` and ``make check-handoff``
+ran at the end of ``make all``, from 09:20 to 09:29 UTC on 2026-12-28, and
+every read-back passed (``check_handoff: 63 passed, 0 failed``). The views
+were written from the partitions' release runs and the top's ``make all``
+sign-off run. The bad-input run was not repeated on this build.
+
+=========  ==========  ==========  ==========  ================================
+level      Liberty SS  Liberty TT  Liberty FF  drivers without a load (no SPEF)
+=========  ==========  ==========  ==========  ================================
+slice      0.28 ps     0.28 ps     0.29 ps     119
+estimator  1.87 ps     1.69 ps     1.48 ps     149
+top        0.43 ps     0.41 ps     0.43 ps     200
+=========  ==========  ==========  ==========  ================================
 
 Release 1.0
 -----------

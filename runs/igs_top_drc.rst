@@ -1,5 +1,5 @@
 Design-rule markers in the top's spine
-=====================================
+======================================
 
 Top runs 8 and 9 ended with markers in the spine that the detailed router
 had not reported (0 violations in its last iteration), while the partitions,

@@ -29,8 +29,8 @@ spine area needed                              6,857.6 um2
 =============================================  ============
 
 The later RTL gives 3,651.7 um2 with scan (third synthesis in "Top synthesis,
-partitions as black boxes"), 3% more. We keep the spine, which then holds that
-netlist at a planned density of 62.8%, still within the 60 to 65% we aim for.
+partitions as black boxes"), 3% more. The spine stays as it is, which holds that
+netlist at a planned density of 62.8%, still within the planned 60 to 65%.
 
 The growth of 1.20 is above the partitions' measured 1.03 to 1.06 from the
 scan netlist to placement, because the top still has its clock tree, the hold

@@ -175,5 +175,5 @@ Not run or not checked
   the top still names ``build/flow/igs_top/views``.
 
 The picture ``igs_top_place.png`` was first drawn from run 4 and is now
-that of release 1.0 (top run 16). It shows the partitions in blue, the top's
+that of release 1.1 (top run 18, commit c6ea663). It shows the partitions in blue, the top's
 cells in red and the taps in grey.

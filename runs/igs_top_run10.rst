@@ -1,5 +1,5 @@
 Top run 10: segment trees, the ECO in its own session, scan input buffers
-========================================================================
+=========================================================================
 
 Run 10 is run 9's synthesis and floorplan with four changes (commit 0e9a490),
 each aimed at a cause shown in run 9:

@@ -134,18 +134,18 @@ differs is the reference clock of the output delay. Sign-off's
 of the design's sinks. At the top those are the top's own registers, and
 flat timing counts the partitions' as well, so the two pick different pins:
 
-=====================================  ==============  ==============  =============
-``scan_out[3]`` at SS                  candidate,      run 14, flat    run 14, top
-                                       flat                            sign-off
-=====================================  ==============  ==============  =============
-slice 1 clock pin                      256.8 ps        258.1 ps        259.5 ps
-pin to ``u_slice_1/scan_out[1]``       479.7 ps        476.6 ps        477.0 ps
-arrival at ``scan_out[3]``             970.0 ps        965.2 ps        966.1 ps
-reference register                     -               u_est ``lg[8]``   ``g_gen[2]``
-                                                       at 495.1 ps     at 501.3 ps
-required                               962.8 ps        965.1 ps        971.3 ps
-slack                                  -7.1 ps         -0.0 ps         +5.2 ps
-=====================================  ==============  ==============  =============
+================================  ==========  ===============  ============
+``scan_out[3]`` at SS             candidate,  run 14, flat     run 14, top
+                                  flat                         sign-off
+================================  ==========  ===============  ============
+slice 1 clock pin                 256.8 ps    258.1 ps         259.5 ps
+pin to ``u_slice_1/scan_out[1]``  479.7 ps    476.6 ps         477.0 ps
+arrival at ``scan_out[3]``        970.0 ps    965.2 ps         966.1 ps
+reference register                -           u_est ``lg[8]``  ``g_gen[2]``
+                                              at 495.1 ps      at 501.3 ps
+required                          962.8 ps    965.1 ps         971.3 ps
+slack                             -7.1 ps     -0.0 ps          +5.2 ps
+================================  ==========  ===============  ============
 
 The rest of flat timing, and the boundary table:
 

@@ -172,20 +172,20 @@ modes::
     PASS hold: fast func: worst 2.6 ps, total 0.0 ps
     PASS skew_design: slow: 75.0 ps between the earliest and latest sink on clk, limit 100 ps
 
-==========================================  ==========  ==========
-flat timing                                 run 14      run 15
-==========================================  ==========  ==========
-setup, SS, func                             -0.0 ps     +11.0 ps
-setup out of ``u_slice_1``, SS              -0.0 ps     +116.2 ps
-setup out of ``u_slice_3``, SS              +29.0 ps    +100.5 ps
-setup out of ``u_est``, SS                  +39.9 ps    +18.8 ps
-setup, SS, shift                            +64.9 ps    +67.6 ps
-hold, FF, both modes                        +1.4 ps     +2.6 ps
-hold, SS, both modes                        +25.1 ps    +24.8 ps
-design skew, SS and FF                      76.1, 66.7  75.0, 65.6
-largest insertion, SS and FF                499.9, 321.2  498.2, 319.7
-top registers against T                     -1.6 ps     -2.3 ps
-==========================================  ==========  ==========
+==============================  ============  ============
+flat timing                     run 14        run 15
+==============================  ============  ============
+setup, SS, func                 -0.0 ps       +11.0 ps
+setup out of ``u_slice_1``, SS  -0.0 ps       +116.2 ps
+setup out of ``u_slice_3``, SS  +29.0 ps      +100.5 ps
+setup out of ``u_est``, SS      +39.9 ps      +18.8 ps
+setup, SS, shift                +64.9 ps      +67.6 ps
+hold, FF, both modes            +1.4 ps       +2.6 ps
+hold, SS, both modes            +25.1 ps      +24.8 ps
+design skew, SS and FF          76.1, 66.7    75.0, 65.6
+largest insertion, SS and FF    499.9, 321.2  498.2, 319.7
+top registers against T         -1.6 ps       -2.3 ps
+==============================  ============  ============
 
 The boundary table of run 15:
 

@@ -13,21 +13,21 @@ Cells per module
 Counts are instances in the synthesized netlist, SRAM macros and clock gates
 included, with ``LANES`` = 2.
 
-==============================  =======  ==================================
-instance                        cells    note
-==============================  =======  ==================================
-``igs_slice``                   18,753   4 SRAMs, target about 20,000
-``g_lane[l].u_lane`` (each)     9,129    one lane, its accumulator included
-``g_lane[l].u_lane/u_accum``    2,562    two banks, bypass and write data
-slice pin registers and readout 495
-``igs_est``                     17,086   4 SRAMs, target about 18,000
-``u_power``                     4,894
-``u_accum``                     2,536
-``u_math``                      6,787    four ``igs_est_log`` of 480 to 554
-``u_readout``                   1,364
-``u_report``                    1,336    the two result banks
-estimator pin registers         169
-==============================  =======  ==================================
+===============================  ======  ==================================
+instance                         cells   note
+===============================  ======  ==================================
+``igs_slice``                    18,753  4 SRAMs, target about 20,000
+``g_lane[l].u_lane`` (each)      9,129   one lane, its accumulator included
+``g_lane[l].u_lane/u_accum``     2,562   two banks, bypass and write data
+slice pin registers and readout  495
+``igs_est``                      17,086  4 SRAMs, target about 18,000
+``u_power``                      4,894
+``u_accum``                      2,536
+``u_math``                       6,787   four ``igs_est_log`` of 480 to 554
+``u_readout``                    1,364
+``u_report``                     1,336   the two result banks
+estimator pin registers          169
+===============================  ======  ==================================
 
 A slice is 495 cells plus 9,129 per lane, so ``LANES`` = 1 gives about 9,600
 cells, 2 gives 18,753 and 3 about 27,900. Two lanes come nearest the 20,000 of

@@ -28,19 +28,19 @@ um, rounded to 127.008 (294 steps of 0.432 um) by 78.300 (145 row pairs).
 Results
 -------
 
-=====================  ============  ============  ============  ============
-figure                 slice, run 2  slice, run 4  est, run 2    est, run 4
-=====================  ============  ============  ============  ============
-WNS (SS)               -2.9 ps       -6.2 ps       0.0 ps        +59.6 ps
-TNS (SS)               -11.2 ps      -13.9 ps      0             0
-hold, ideal (FF)       +11.2 ps      +13.0 ps      +0.31 ps      +0.28 ps
-cells, taps incl.      21,478        21,533        19,098        19,036
-cell area              2,565.8 um2   2,567.7 um2   2,294.8 um2   2,288.7 um2
-utilization            55.56%        54.07%        52.63%        51.94%
-SLVT share             0             0             0             0
-scan chains            777 / 776     777 / 776     1,072 / 1,071 1,056 / 1,055
-M6 left to the top     38.1%         37.5%         38.0%         38.0%
-=====================  ============  ============  ============  ============
+==================  ============  ============  =============  =============
+figure              slice, run 2  slice, run 4  est, run 2     est, run 4
+==================  ============  ============  =============  =============
+WNS (SS)            -2.9 ps       -6.2 ps       0.0 ps         +59.6 ps
+TNS (SS)            -11.2 ps      -13.9 ps      0              0
+hold, ideal (FF)    +11.2 ps      +13.0 ps      +0.31 ps       +0.28 ps
+cells, taps incl.   21,478        21,533        19,098         19,036
+cell area           2,565.8 um2   2,567.7 um2   2,294.8 um2    2,288.7 um2
+utilization         55.56%        54.07%        52.63%         51.94%
+SLVT share          0             0             0              0
+scan chains         777 / 776     777 / 776     1,072 / 1,071  1,056 / 1,055
+M6 left to the top  38.1%         37.5%         38.0%          38.0%
+==================  ============  ============  =============  =============
 
 The estimator's worst path is now inside ``u_math`` (``reduced_q[3]`` to
 ``square_q_ll[14]`` in run 3), not on ``scan_en``. LVT and RVT were enough, so

@@ -52,17 +52,17 @@ Counts from sta on the slice of run 12 at SS, shift mode, one
 new constraints (``build/shiftmode/``) and from flat timing of top run 9
 (``build/flat9/``).
 
-===========================================  ============  ============
-figure                                       before        after
-===========================================  ============  ============
-slice scan inputs without a timed path       1,333 / 1,553 0 / 1,553
-slice sign-off timing, timed endpoints       6,974         6,993
-slice setup / hold (ps)                      +7.7 / +6.5   +7.7 / +6.5
-estimator sign-off timing, timed endpoints   9,490         9,507
-estimator setup / hold (ps)                  +45.4 / +11.7 +45.4 / +11.7
-flat, scan inputs without a timed path       not run       0 / 10,836
-flat hold at FF, shift mode (ps)             not run       -30.7
-===========================================  ============  ============
+==========================================  =============  =============
+figure                                      before         after
+==========================================  =============  =============
+slice scan inputs without a timed path      1,333 / 1,553  0 / 1,553
+slice sign-off timing, timed endpoints      6,974          6,993
+slice setup / hold (ps)                     +7.7 / +6.5    +7.7 / +6.5
+estimator sign-off timing, timed endpoints  9,490          9,507
+estimator setup / hold (ps)                 +45.4 / +11.7  +45.4 / +11.7
+flat, scan inputs without a timed path      not run        0 / 10,836
+flat hold at FF, shift mode (ps)            not run        -30.7
+==========================================  =============  =============
 
 The old constraints are the bad input on which ``scan_timed`` fails: with
 ``constraints/igs_slice.sdc`` of commit 58b959b the count above is 1,333.
