@@ -124,7 +124,7 @@ and Python 3 with NumPy.
 | command | what it does |
 |---|---|
 | `.ci/run` | the landing checks (the test command): lock, design, bench, coverage and mutants at every level, the model's and the units' tests, the slice through global placement with its gate checks, the early sign-off runs and the floorplan check; prints `N passed, M failed` |
-| `make signoff` | every level from a clean checkout to GDS (with the top's ECO stage), `signoff run` at every level, the project's checks of the partitions and the top, flat timing, the scan shift of all 13 chains and the four-state check, in four phases on 15 cores; about three and a half hours |
+| `make signoff` | every level from a clean checkout to GDS (with the top's ECO stage), `signoff run` at every level, the project's checks of the partitions and the top, flat timing, the scan shift of all 13 chains and the four-state check, in four phases on the machine's 15 cores with `NUM_CORES=7`; 3 h 31 min in the release 1.1 build (record "Release 1.1"), and 3 h 40 min with the hand-off views of `make` |
 | `make handoff` | the hand-off views of every level in `build/handoff/LEVEL/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and pin order, written from the sign-off runs |
 | `make check-handoff` | reads every view back (`check-handoff-bad` shows each read-back failing on a bad input) |
 | `make` | `make signoff`, then the hand-off views and their read-back |
