@@ -77,14 +77,14 @@ module igs_regs #(
     // The request fields come from pclk registers that stay unchanged while
     // the request is high, so they are used here without synchronizers.
     wire aligned = request_addr[1:0] == 2'b00;
-    wire control_page = aligned & request_addr[11:5] == 7'd0;
+    wire control_page = aligned & request_addr[11:6] == 6'd0 & request_addr[5:2] <= 4'd8;
     wire pattern_page = aligned & request_addr[11:8] == 4'h1 & request_addr[7:4] < PATTERNS;
-    wire [2:0] word = request_addr[4:2];
+    wire [3:0] word = request_addr[5:2];
     wire [3:0] pattern = request_addr[7:4];
     wire [1:0] field = request_addr[3:2];
 
     wire unmapped = ~control_page & ~pattern_page;
-    wire read_only = control_page & (word == 3'd0 | word == 3'd2 | word == 3'd7);
+    wire read_only = control_page & (word == 4'd0 | word == 4'd2 | word == 4'd7 | word == 4'd8);
     wire locked = pattern_page & (armed | accum);
     wire short_len = pattern_page & field == 2'd1 & request_wdata[11:1] == 11'd0;
     wire write_error = unmapped | read_only | locked | short_len;
@@ -95,11 +95,18 @@ module igs_regs #(
     always @(posedge clk) begin
         if (reset)
             ctrl_enable <= 1'b0;
-        else if (control_write & word == 3'd1)
+        else if (control_write & word == 4'd1)
             ctrl_enable <= request_wdata[0];
     end
 
     wire [31:0] status = {24'd0, gens_ready, st_report, st_readout, done, accum, armed, idle, core_busy};
+
+    // metal revision
+    wire [3:0] revision;
+
+    igs_revision u_revision (
+        .revision (revision)
+    );
 
     // event counters
     // A clearing write and an event in the same cycle leave the count at 1.
@@ -205,14 +212,15 @@ module igs_regs #(
 
     always @(*) begin
         case (word)
-            3'd0: control_value = {16'h1657, LANES_FIELD, PATTERNS_FIELD};
-            3'd1: control_value = {31'd0, ctrl_enable};
-            3'd2: control_value = status;
-            3'd3: control_value = {16'd0, counts[15:0]};
-            3'd4: control_value = {16'd0, counts[31:16]};
-            3'd5: control_value = {16'd0, counts[47:32]};
-            3'd6: control_value = {16'd0, counts[63:48]};
-            default: control_value = {22'd0, last_bins};
+            4'd0: control_value = {16'h1657, LANES_FIELD, PATTERNS_FIELD};
+            4'd1: control_value = {31'd0, ctrl_enable};
+            4'd2: control_value = status;
+            4'd3: control_value = {16'd0, counts[15:0]};
+            4'd4: control_value = {16'd0, counts[31:16]};
+            4'd5: control_value = {16'd0, counts[47:32]};
+            4'd6: control_value = {16'd0, counts[63:48]};
+            4'd7: control_value = {22'd0, last_bins};
+            default: control_value = {28'd0, revision};
         endcase
     end
 

@@ -8,10 +8,13 @@ rtl=$repo/rtl
 out=$repo/build/top/cells
 mkdir -p "$out"
 
-# The kit's clock gate and the partitions stay black boxes.
+# The kit's cells and the partitions stay black boxes.
 cat > "$out/black_boxes.v" <<'EOF'
 (* blackbox *)
 module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+endmodule
+(* blackbox *)
+module TIELOx1_ASAP7_75t_R (output L);
 endmodule
 (* blackbox *)
 module igs_slice (input clk, input rst_n, input scan_en, input [1:0] scan_in, output [1:0] scan_out,
@@ -30,7 +33,7 @@ endmodule
 EOF
 
 own="$rtl/igs_top.v $rtl/igs_flag_copy.v $rtl/igs_input.v $rtl/igs_seq.v $rtl/igs_regs.v $rtl/igs_apb_bridge.v $rtl/igs_zc_gen.v $rtl/igs_zc_sin.v"
-kit="$rtl/igs_clock_gate.v $rtl/igs_sync.v $rtl/igs_reset_sync.v"
+kit="$rtl/igs_clock_gate.v $rtl/igs_sync.v $rtl/igs_reset_sync.v $rtl/igs_revision.v"
 
 # The (* keep *) on the partition copies sits on wires; moving it onto the
 # driving flip-flops stops opt_merge from folding the copies together.

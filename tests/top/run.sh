@@ -146,7 +146,7 @@ endmodule
 EOF
 
 own="$rtl/igs_top.v $rtl/igs_flag_copy.v $rtl/igs_input.v $rtl/igs_seq.v $rtl/igs_regs.v $rtl/igs_apb_bridge.v $rtl/igs_zc_gen.v $rtl/igs_zc_sin.v"
-kit="$rtl/igs_clock_gate.v $rtl/igs_sync.v $rtl/igs_reset_sync.v $repo/tb/models/ICGx1_ASAP7_75t_R.v"
+kit="$rtl/igs_clock_gate.v $rtl/igs_sync.v $rtl/igs_reset_sync.v $rtl/igs_revision.v $repo/tb/models/ICGx1_ASAP7_75t_R.v $repo/tb/models/TIELOx1_ASAP7_75t_R.v"
 stand_ins="$out/stand_in_slice.v $out/stand_in_est.v"
 
 # Lint
