@@ -524,8 +524,10 @@ def registers():
     engine = model.Engine()
     assert engine.read(model.ID) == (0x16570208, False)
     assert engine.read(model.STATUS)[0] == 0x82
-    assert engine.read(0x020) == (0, True)
+    assert engine.read(model.REVISION) == (0, False)
+    assert engine.read(0x024) == (0, True)
     assert engine.write(model.ID, 5) and engine.write(model.LAST_BINS, 5)
+    assert engine.write(model.REVISION, 5) and engine.read(model.REVISION) == (0, False)
     assert engine.write(model.pattern_address(3, model.LEN), 1)
     assert engine.read(model.pattern_address(3, model.LEN))[0] == model.LEN_RESET
     assert engine.read(model.pattern_address(7, model.SCALE))[0] == model.SCALE_RESET

@@ -30,6 +30,7 @@ SUBC_DROPS = 0x010
 INDEX_ERRORS = 0x014
 WINDOWS = 0x018
 LAST_BINS = 0x01C
+REVISION = 0x020
 PATTERN_BASE = 0x100
 PATTERN_STRIDE = 0x10
 ROOT = 0x0
@@ -39,6 +40,8 @@ COVER = 0xC
 
 COUNTERS = (STROBE_DROPS, SUBC_DROPS, INDEX_ERRORS, WINDOWS)
 ID_VALUE = (0x1657 << 16) | (LANES << 8) | PATTERNS
+# Metal revision of this release, set by tie cells
+REVISION_VALUE = 0
 ROOT_RESET = 1
 LEN_RESET = 3
 SCALE_RESET = 2796203
@@ -384,6 +387,8 @@ class Engine:
             return self.counters[address], False
         if address == LAST_BINS:
             return self.last_bins, False
+        if address == REVISION:
+            return REVISION_VALUE, False
         if PATTERN_BASE <= address < PATTERN_BASE + PATTERN_STRIDE * PATTERNS and address % 4 == 0:
             pattern, field = divmod(address - PATTERN_BASE, PATTERN_STRIDE)
             table = {ROOT: self.roots, LEN: self.lengths, SCALE: self.scales, COVER: self.covers}
