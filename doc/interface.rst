@@ -197,6 +197,7 @@ offset   name          acc   reset       fields
 0x018    WINDOWS       RW1C  0           [15:0] reports completed (last
                                          beat taken), counter
 0x01C    LAST_BINS     RO    0           [9:0] B of the last window started
+0x020    REVISION      RO    0           [3:0] metal revision
 0x100+   PATk_ROOT     RW    1           [11:0] u          (k*16 + 0x100)
 0x104+   PATk_LEN      RW    3           [11:0] N, 2..4095 (a write of 0 or
                                          1 is refused with apb_slverr)
@@ -204,8 +205,9 @@ offset   name          acc   reset       fields
 0x10C+   PATk_COVER    RW    0           [15:0] cover code
 =======  ============  ====  ==========  ====================================
 
-Pattern k runs from 0 to P-1 (0 to 7), so the pattern registers take 0x100 to
-0x17C. Every other address is unmapped. "RW1C" here means that any write
+The control page takes 0x000 to 0x020. Pattern k runs from 0 to P-1 (0 to
+7), so the pattern registers take 0x100 to 0x17C. Every other address is
+unmapped, 0x024 to 0x0FC among them. "RW1C" here means that any write
 clears, whatever the data.
 
 Side effects and details:
@@ -230,6 +232,12 @@ SUBC_DROPS      counts each used subcarrier of bin 512 or above
 INDEX_ERRORS    counts each index check failure
 WINDOWS         counts each report whose last beat has transferred
 LAST_BINS       set to B when the window's readout starts
+REVISION        The metal revision, 0 in this release. A die whose fix
+                changed the metal layers only reads another value, so
+                software can tell such dies apart from the first. The value
+                is wired in and reads the same after every reset. A write
+                ends with ``apb_slverr`` = 1 and is ignored, as for every
+                read-only register.
 PATk_*          A write that is taken makes generator k rebuild, and it is
                 not ready for at most 32 ``clk`` cycles (STATUS bit 7 is 0
                 meanwhile). A refused write changes nothing and starts no

@@ -33,10 +33,11 @@ estimator          igs_est      1       18,000           2 x fakeram_256x64,
 The top holds the input registers and the bin rule (``igs_input``), one
 reference generator per pattern (``igs_zc_gen``), the window sequencer
 (``igs_seq``), the APB bridge (``igs_apb_bridge``, on ``pclk``), the register
-file (core side) and the reset synchronizers. Every SRAM, clock gate and
-synchronizer is instantiated through a wrapper of our own: ``igs_sram_256x64``,
-``igs_sram_256x128``, ``igs_clock_gate`` (ICGx1_ASAP7_75t_R), ``igs_sync`` (two
-flip-flops) and ``igs_reset_sync``. The instances in ``igs_top`` are
+file (core side) and the reset synchronizers. Every SRAM, clock gate,
+synchronizer and tie cell is instantiated through a wrapper of our own:
+``igs_sram_256x64``, ``igs_sram_256x128``, ``igs_clock_gate``
+(ICGx1_ASAP7_75t_R), ``igs_sync`` (two flip-flops), ``igs_reset_sync`` and
+``igs_revision`` (four TIELOx1_ASAP7_75t_R). The instances in ``igs_top`` are
 ``u_slice_0`` to ``u_slice_3`` and ``u_est``.
 
 The SRAM wrappers clock their macro through a clock gate of their own
@@ -445,6 +446,23 @@ while ``core_busy`` is seen waits. ``apb_ready`` is never driven low by the
 reset of the other domain, so the master and the bridge always agree on where
 a transfer stands.
 
+Metal revision
+~~~~~~~~~~~~~~
+
+The REVISION register gives the metal revision of the die, so that software
+and production test can tell apart dies that share the base layers but carry
+a metal-only fix. Each of its four bits is driven by a tie cell of its own in
+``igs_revision``, and the register file reads them like any other field. In
+this release every cell is a TIELOx1_ASAP7_75t_R, so REVISION reads 0. A
+metal change reconnects a bit to a TIEHIx1_ASAP7_75t_R instead, which sets
+any value from 0 to 15 without a new base layer.
+
+The cells are instantiated in the RTL so that synthesis keeps one cell per
+bit and does not fold the constant into the read multiplexer. Their
+instances are ``u_regs/u_revision/g_bit[0].u_tie`` to
+``u_regs/u_revision/g_bit[3].u_tie``, with bit n in ``g_bit[n]``, and layout
+scripts find them by these names.
+
 Partitions
 ----------
 
@@ -549,6 +567,15 @@ them play a case from ``tests/cases`` and compare every report beat and the
 registers with the reference model. The other three, ``apb_reset``,
 ``core_reset`` and ``both_resets``, hold the reset tests below, together with
 the register map and the error responses.
+
+Each of the three reset runs also reads REVISION after its own kind of reset
+(in the first access after it, and again once the core is out of reset) and
+after the resets in mid-traffic. The expected value is given with
+``+revision=N`` and is 0 by default, so the same bench can check a netlist
+whose revision was changed in metal. The ``core_reset`` run checks REVISION's
+place in the register map as well: writes to it end with ``apb_slverr`` and
+change nothing, and the next word (0x024), the rest of the control page, its
+unaligned bytes and its aliases in address bits 6 to 11 are unmapped.
 
 Partition benches
 ~~~~~~~~~~~~~~~~~
