@@ -454,14 +454,14 @@ and production test can tell apart dies that share the base layers but carry
 a metal-only fix. Each of its four bits is driven by a tie cell of its own in
 ``igs_revision``, and the register file reads them like any other field. In
 this release every cell is a TIELOx1_ASAP7_75t_R, so REVISION reads 0. A
-metal change reconnects a bit to a TIEHIx1_ASAP7_75t_R instead, which sets
-any value from 0 to 15 without a new base layer.
+metal-only change reconnects a bit to a TIEHIx1_ASAP7_75t_R already on the
+die, which sets any value from 0 to 15 without a new base layer.
 
 The cells are instantiated in the RTL so that synthesis keeps one cell per
-bit and does not fold the constant into the read multiplexer. Their
-instances are ``u_regs/u_revision/g_bit[0].u_tie`` to
-``u_regs/u_revision/g_bit[3].u_tie``, with bit n in ``g_bit[n]``, and layout
-scripts find them by these names.
+bit and does not fold the constant into the read multiplexer. In the
+synthesized netlist their instances are ``u_regs/u_revision/g_bit[0].u_tie``
+to ``u_regs/u_revision/g_bit[3].u_tie``, with bit n in ``g_bit[n]``, and
+layout scripts find them by these names.
 
 Partitions
 ----------
@@ -574,7 +574,7 @@ after the resets in mid-traffic. The expected value is given with
 ``+revision=N`` and is 0 by default, so the same bench can check a netlist
 whose revision was changed in metal. The ``core_reset`` run checks REVISION's
 place in the register map as well: writes to it end with ``apb_slverr`` and
-change nothing, and the next word (0x024), the rest of the control page, its
+change nothing, and the next word (0x024), the words up to 0x040, its
 unaligned bytes and its aliases in address bits 6 to 11 are unmapped.
 
 Partition benches
