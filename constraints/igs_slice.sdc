@@ -67,14 +67,24 @@ set input_min 35
 set output_max 650
 set output_min -35
 
+# The flow times the hold of every input pin 25 ps early. The clock budget
+# lets a pin register land up to 25 ps after the mean arrival that the input
+# delay counts from, and release 1.1 had the pin register of in_res_q[6]
+# there with +0.05 ps of hold at SS. Sign-off keeps the 35 ps of the budget,
+# so the margin that hold repair adds shows in its figures.
+set pin_min $input_min
+if {$mode eq "flow"} {
+    set pin_min [expr {$input_min - 25}]
+}
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Stream, references, readout request and reset
 set_input_delay {*}$outside -max $input_max $stream_inputs
-set_input_delay {*}$outside -min $input_min $stream_inputs
+set_input_delay {*}$outside -min $pin_min $stream_inputs
 set_input_delay {*}$outside -max $input_max $reset_inputs
-set_input_delay {*}$outside -min $input_min $reset_inputs
+set_input_delay {*}$outside -min $pin_min $reset_inputs
 
 # Readout data
 set_output_delay {*}$outside -max $output_max $data_outputs
@@ -83,7 +93,7 @@ set_output_delay {*}$outside -min $output_min $data_outputs
 # Scan
 # The chain ends take the data pins' budget in every mode.
 set_input_delay {*}$outside -max $input_max $scan_inputs
-set_input_delay {*}$outside -min $input_min $scan_inputs
+set_input_delay {*}$outside -min $pin_min $scan_inputs
 set_output_delay {*}$outside -max $output_max $scan_outputs
 set_output_delay {*}$outside -min $output_min $scan_outputs
 set_input_delay {*}$outside -max $input_max [get_ports scan_en]
