@@ -9,11 +9,11 @@ SHELL := /bin/bash
 RTL = $(wildcard rtl/*.v rtl/*.vh)
 FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,outline.tcl pins.tcl floorplan_post.tcl \
 	scan_swap.tcl macro_place.tcl pdn.tcl m6_bands.tcl)
-PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl place_repair.tcl place_report.tcl)
+PLACE_SCRIPTS = $(addprefix flow/scripts/,scan_stitch.tcl spare_cells.tcl place_repair.tcl place_report.tcl)
 CTS_SCRIPTS = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl leaf_centering.tcl)
 VIEW_SCRIPTS = $(addprefix flow/scripts/,view_setup.tcl clock_entry.tcl views.tcl abstract.tcl timing_model.tcl)
 CHECK_SCRIPTS = $(addprefix scripts/,check_floorplan.tcl check_hold_buffers.tcl check_slvt.tcl \
-	check_clock_tree.tcl)
+	check_clock_tree.tcl spare_report.tcl)
 
 # The flow gets a fixed thread count and none of our make flags
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -22,7 +22,7 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME
 .PHONY: all synth-slice floorplan-slice place-slice synth-est floorplan-est place-est \
 	cts-slice route-slice finish-slice views-slice cts-est route-est finish-est views-est \
 	check-floorplan check-slice check-est check-partitions signoff-slice signoff-est pictures \
-	partition-cases
+	partition-cases spares-slice spares-est spares-top spares-bad spare-mix
 
 # Everything from a clean checkout: sign-off of every level, then the hand-off
 # views, which are written from the sign-off runs, and their read-back.
@@ -104,7 +104,7 @@ build/check/$(1)_final.log: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds 
 		constraints/$(1).sdc
 	@mkdir -p build/check
 	status=0; \
-	for check in check_floorplan check_hold_buffers check_slvt check_clock_tree; do \
+	for check in check_floorplan check_hold_buffers check_slvt check_clock_tree spare_report; do \
 		env CHECK_ODB=$$($(1)_RESULTS)/6_final.odb CHECK_SPEF=$$($(1)_RESULTS)/6_final.spef \
 			CHECK_LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) \
 			openroad -exit -no_splash -threads $(NUM_CORES) scripts/$$$$check.tcl 2>&1 \
@@ -112,6 +112,13 @@ build/check/$(1)_final.log: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds 
 		[ $$$${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done > $$@.tmp; \
 	cat $$@.tmp; [ $$$$status -eq 0 ] && mv $$@.tmp $$@; exit $$$$status
+
+# Spare cells and fill of the final layout, in full
+build/check/$(1)_spares.log: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds scripts/spare_report.tcl
+	@mkdir -p build/check
+	env CHECK_ODB=$$($(1)_RESULTS)/6_final.odb CHECK_LEVEL=$(1) openroad -exit -no_splash \
+		scripts/spare_report.tcl 2>&1 | tee $$@.tmp; \
+		status=$$$${PIPESTATUS[0]}; [ $$$$status -eq 0 ] && mv $$@.tmp $$@; exit $$$$status
 
 build/flow/$(1)/place.png: build/flow/$(1)/results/asap7/$(1)/base/3_place.odb flow/scripts/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_ODB=$$< PICTURE_FILE=build/flow/$(1)/place_full.png \
@@ -142,6 +149,36 @@ cts-est: $(igs_est_RESULTS)/4_cts.odb
 route-est: $(igs_est_RESULTS)/5_route.odb
 finish-est: $(igs_est_RESULTS)/6_final.gds
 views-est: $(TOP_VIEWS)/igs_est.done
+
+spares-slice: build/check/igs_slice_spares.log
+spares-est: build/check/igs_est_spares.log
+
+# The spare record on four spoiled copies of the final slice, each of which
+# must fail
+SPARES_BAD = build/check/spares-bad
+spares-bad: $(igs_slice_RESULTS)/6_final.gds
+	@mkdir -p $(SPARES_BAD)
+	cp $(igs_slice_RESULTS)/spare_clusters.txt $(SPARES_BAD)/
+	status=0; \
+	for kind in untie remove clock chain; do \
+		env SPOIL_ODB=$(igs_slice_RESULTS)/6_final.odb SPOIL_KIND=$$kind SPOIL_OUT=$(SPARES_BAD)/$$kind.odb \
+			openroad -exit -no_splash scripts/spare_spoil.tcl > $(SPARES_BAD)/$$kind.log 2>&1 || status=1; \
+		if env CHECK_ODB=$(SPARES_BAD)/$$kind.odb CHECK_LEVEL=igs_slice openroad -exit -no_splash \
+				scripts/spare_report.tcl > $(SPARES_BAD)/$${kind}_report.log 2>&1; then \
+			echo "spares-bad $$kind: the record passed"; status=1; \
+		else \
+			echo "spares-bad $$kind: $$(grep -E '^(FAIL|Error)' $(SPARES_BAD)/$${kind}_report.log | head -1)"; \
+		fi; \
+	done; \
+	exit $$status
+
+# Cells by function in each level's synthesized netlist, and the spare
+# cluster in proportion
+spare-mix: $(igs_slice_RESULTS)/1_synth.odb $(igs_est_RESULTS)/1_synth.odb build/flow/igs_top/results/asap7/igs_top/base/1_synth.odb
+	for odb in $^; do \
+		echo "$$odb"; \
+		env MIX_ODB=$$odb openroad -exit -no_splash scripts/spare_mix.tcl 2>&1 | grep -v WARNING || exit 1; \
+	done
 
 check-floorplan: build/check/igs_slice.log build/check/igs_est.log
 check-slice: build/check/igs_slice_final.log

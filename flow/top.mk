@@ -10,9 +10,10 @@ TOP_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_
 	NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=flow/igs_top/config.mk WORK_HOME=$(TOP_WORK)
 
 TOP_RTL = $(wildcard rtl/*.v rtl/*.vh)
-TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/igs_top/,geometry.tcl outline.tcl pins.tcl partitions.tcl \
+TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/igs_top/,geometry.tcl floorplan_pre.tcl outline.tcl pins.tcl partitions.tcl \
 	blockages.tcl pdn.tcl pdn_post.tcl) flow/scripts/scan_swap.tcl
-TOP_PLACE_SCRIPTS = $(addprefix flow/igs_top/,scan_stitch.tcl place_repair.tcl place_report.tcl)
+TOP_PLACE_SCRIPTS = $(addprefix flow/igs_top/,scan_stitch.tcl spare_cells.tcl place_repair.tcl place_report.tcl) \
+	flow/scripts/spare_cells.tcl
 TOP_CTS_SCRIPTS = $(addprefix flow/igs_top/,cts_pre.tcl cts_post.tcl) flow/scripts/leaf_centering.tcl
 TOP_VIEW_FILES = $(TOP_VIEWS)/igs_slice.done $(TOP_VIEWS)/igs_est.done
 
@@ -96,10 +97,10 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 
 # Project checks of the routed top, one line each
 build/check/igs_top_final.log: $(TOP_RESULTS)/6_final.gds scripts/check_top.tcl \
-		scripts/check_hold_buffers.tcl scripts/check_slvt.tcl
+		scripts/check_hold_buffers.tcl scripts/check_slvt.tcl scripts/spare_report.tcl
 	@mkdir -p build/check
 	status=0; \
-	for check in check_top check_hold_buffers check_slvt; do \
+	for check in check_top check_hold_buffers check_slvt spare_report; do \
 		env CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_LEVEL=igs_top \
 			openroad -exit -no_splash -threads $(TOP_CORES) scripts/$$check.tcl 2>&1 \
 			| grep -E '^(PASS|FAIL|check_top|Error)' || status=1; \
@@ -108,6 +109,15 @@ build/check/igs_top_final.log: $(TOP_RESULTS)/6_final.gds scripts/check_top.tcl 
 	cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@; exit $$status
 
 check-top: build/check/igs_top_final.log
+
+# Spare cells and fill of the final top, in full
+build/check/igs_top_spares.log: $(TOP_RESULTS)/6_final.gds scripts/spare_report.tcl
+	@mkdir -p build/check
+	env CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_LEVEL=igs_top openroad -exit -no_splash \
+		scripts/spare_report.tcl 2>&1 | tee $@.tmp; \
+		status=$${PIPESTATUS[0]}; [ $$status -eq 0 ] && mv $@.tmp $@; exit $$status
+
+spares-top: build/check/igs_top_spares.log
 
 # Flat timing over both levels at SS and FF in both modes, on the netlists
 # and parasitics that the three sign-off runs extracted

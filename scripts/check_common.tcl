@@ -29,3 +29,28 @@ proc sink_arrival {pin} {
     }
     return [expr {[lindex [dict values [dict get $times clk]] 0] * 1e12}]
 }
+
+# Settings exported by a level's configuration, continued lines joined
+proc level_settings {level} {
+    set config [open flow/$level/config.mk]
+    set text [regsub -all {\\\n\s*} [read $config] " "]
+    close $config
+    set settings [dict create]
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
+    }
+    return $settings
+}
+
+# A level's database, which must hold that level
+proc read_level {odb level} {
+    read_db $odb
+    set block [ord::get_db_block]
+    if {$block eq "NULL" || [$block getName] ne $level} {
+        report design 0 "$odb does not hold $level"
+        exit 1
+    }
+    return $block
+}

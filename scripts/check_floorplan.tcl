@@ -4,14 +4,7 @@ set level $::env(CHECK_LEVEL)
 source scripts/check_common.tcl
 
 # Flow settings as written in the level's configuration
-set settings [dict create]
-set config [open flow/$level/config.mk]
-foreach line [split [read $config] \n] {
-    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
-    }
-}
-close $config
+set settings [level_settings $level]
 foreach name {IGS_UTILIZATION IGS_CORE_SIZE MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
     if {![dict exists $settings $name]} {
         report settings 0 "flow/$level/config.mk does not set $name"
@@ -19,12 +12,7 @@ foreach name {IGS_UTILIZATION IGS_CORE_SIZE MAX_ROUTING_LAYER MACRO_ROWS_HALO_X 
     }
 }
 
-read_db $::env(CHECK_ODB)
-set block [ord::get_db_block]
-if {$block eq "NULL" || [$block getName] ne $level} {
-    report design 0 "$::env(CHECK_ODB) does not hold $level"
-    exit 1
-}
+set block [read_level $::env(CHECK_ODB) $level]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -33,10 +21,14 @@ proc um {value} {
 }
 
 # Cells and macros
+# Spare cells are placed and held to the halos like the logic, but stay out
+# of its utilization.
 set macros {}
 set cells {}
 set cell_area 0.0
 set macro_area 0.0
+set spare_count 0
+set spare_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -49,11 +41,16 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![$master isFiller]} {
         lappend cells $inst
-        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {^spare_\d+_} [$inst getName]]} {
+            incr spare_count
+            set spare_area [expr {$spare_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
     }
 }
 report placed [expr {$unplaced == 0 && [llength $cells] > 0}] \
-    "[llength $cells] cells and [llength $macros] SRAMs, $unplaced unplaced"
+    "[llength $cells] cells ($spare_count spares) and [llength $macros] SRAMs, $unplaced unplaced"
 
 # Outline and utilization
 # The core is fixed at RTL freeze. Utilization is judged on the routed
@@ -73,8 +70,8 @@ foreach net [$block getNets] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [dict get $settings IGS_UTILIZATION]
-set figures [format "%.2f%% (cells %.1f um2, SRAMs %.1f um2, core %.1f um2), target %s%%" \
-    $utilization $cell_area $macro_area $core_area $target]
+set figures [format "%.2f%% (cells %.1f um2, SRAMs %.1f um2, core %.1f um2), target %s%%, spares %d cells %.1f um2 beside it" \
+    $utilization $cell_area $macro_area $core_area $target $spare_count $spare_area]
 if {$routed} {
     report utilization [expr {abs($utilization - $target) <= 1.0}] "$figures +-1 on the routed layout"
 } else {

@@ -6,7 +6,7 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Standard cells without fill, decap and taps
+# Standard cells without fill, decap, taps and spares
 # The resizer names every hold buffer it inserts hold<N>, inside the
 # hierarchy of the logic it serves.
 set cell_area 0.0
@@ -15,6 +15,7 @@ set hold_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[regexp {^spare_\d+_} [$inst getName]]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {(^|/)hold\d+$} [$inst getName]]} {

@@ -4,12 +4,13 @@ set level $::env(CHECK_LEVEL)
 set limit 32.0
 read_db $::env(CHECK_ODB)
 
-# Standard cells without fill, decap and taps
+# Standard cells without fill, decap, taps and spares
 set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[regexp {^spare_\d+_} [$inst getName]]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt

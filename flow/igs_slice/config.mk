@@ -59,8 +59,17 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL = flow/scripts/spare_cells.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_report.tcl
+# Spare cells: share of the logic area, one cluster as function, cell and
+# count (from make spare-mix), and the control logic that gets the clusters
+# beyond one a tile (floorplan document, section "Spare cells")
+export IGS_SPARE_SHARE = 1.0
+export IGS_SPARE_CLUSTER = inv INVx1_ASAP7_75t_L 1 buf BUFx2_ASAP7_75t_L 1 nand2 NAND2x1_ASAP7_75t_L 2 \
+	nor2 NOR2x1_ASAP7_75t_L 1 ao22 AO22x1_ASAP7_75t_L 1 aoi21 AOI21x1_ASAP7_75t_L 2 \
+	oai21 OAI21x1_ASAP7_75t_L 2 xor2 XOR2x2_ASAP7_75t_L 2 tielo TIELOx1_ASAP7_75t_L 1 tiehi TIEHIx1_ASAP7_75t_L 1
+export IGS_SPARE_CONTROL = .*u_accum/.*
 
 # Clock tree
 export IGS_SDC_FILE = $(SDC_FILE)

@@ -56,7 +56,7 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
 export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 
 # Floorplan
-export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan_pre.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/partitions.tcl
@@ -80,8 +80,17 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TOP_DIR)/spare_cells.tcl
 export POST_RESIZE_TCL = $(TOP_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_report.tcl
+# Spare cells: share of the logic area, one cluster as function, cell and
+# count (from make spare-mix), and the control logic that gets the clusters
+# beyond one a tile (floorplan document, section "Spare cells")
+export IGS_SPARE_SHARE = 1.0
+export IGS_SPARE_CLUSTER = inv INVx1_ASAP7_75t_L 1 buf BUFx2_ASAP7_75t_L 1 nand2 NAND2x1_ASAP7_75t_L 2 \
+	nor2 NOR2x1_ASAP7_75t_L 2 ao22 AO22x1_ASAP7_75t_L 1 aoi21 AOI21x1_ASAP7_75t_L 2 \
+	oai21 OAI21x1_ASAP7_75t_L 2 xor2 XOR2x2_ASAP7_75t_L 1 tielo TIELOx1_ASAP7_75t_L 1 tiehi TIEHIx1_ASAP7_75t_L 1
+export IGS_SPARE_CONTROL = u_seq/.* u_regs/.*
 export SKIP_REPORT_METRICS = 1
 # Repair aims 20% under the kit's 320 ps slew limit: a long net that left
 # placement just under it reached 334 ps once routed (top run 9).

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 # Cells on setup paths that still miss the setup margin after routing move to
-# their SLVT twin.
+# their SLVT twin. Cells under dont_touch (the spares, the revision ties) keep
+# their cell.
 # The twin has the same footprint and pins, so no wire changes and the
 # database needs only a new GDS. A round that makes hold at FF worse than it
 # was (or negative) is undone, and SLVT stays under the specification's 32% of
@@ -49,6 +50,7 @@ proc eco_cell_counts {} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[regexp {^spare_\d+_} [$inst getName]]} continue
         incr cells
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
             incr slvt
@@ -76,7 +78,7 @@ for {set round 1} {$round <= 8} {incr round} {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             set inst [sta::sta_to_db_inst [$pin instance]]
-            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
             set name [[$inst getMaster] getName]
             if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
             set clock 0
@@ -132,6 +134,7 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
     set iterm [$block findITerm [get_full_name $pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
     set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} continue
     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} continue
     set twin [$db findMaster ${stem}SL]
     if {$twin eq "NULL"} continue

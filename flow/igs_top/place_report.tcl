@@ -33,6 +33,8 @@ set spine_area 0.0
 set cell_count 0
 set cell_area 0.0
 set tap_count 0
+set spare_count 0
+set spare_area 0.0
 set partition_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -45,6 +47,11 @@ foreach inst [$block getInsts] {
         incr tap_count
         continue
     }
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + $area}]
+        continue
+    }
     incr cell_count
     set cell_area [expr {$cell_area + $area}]
     set y [expr {([lindex [$inst getLocation] 1] + [$master getHeight] / 2.0) / $dbu}]
@@ -55,17 +62,20 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {$die_width * $die_height - $partition_area}]
 set spine_length [expr {$est_west - 1.08}]
-puts [format "Top cells %d and %d taps, %.1f um2 without taps, over the free area of %.1f um2: %.1f%%" \
+puts [format "Top cells %d and %d taps, %.1f um2 without taps and spares, over the free area of %.1f um2: %.1f%%" \
     $cell_count $tap_count $cell_area $free_area [expr {100.0 * $cell_area / $free_area}]]
+puts [format "Spare cells %d, %.1f um2 (%.2f%% of the cell area)" $spare_count $spare_area \
+    [expr {100.0 * $spare_area / max($cell_area, 1.0)}]]
 puts [format "Spine %.3f x %.3f um: %d cells, %.1f um2, %.1f%%" $spine_length $spine \
     $spine_cells $spine_area [expr {100.0 * $spine_area / ($spine_length * ($spine - 2.16))}]]
 puts [format "Die %.3f x %.3f um, channels %.3f um, west band %.3f um" \
     $die_width $die_height $channel $west_band]
 
-# Threshold voltage mix of the top's own cells
+# Threshold voltage mix of the top's own cells, spares apart
 set counts [dict create L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[regexp {^spare_\d+_} [$inst getName]]} continue
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] && ![string match TAPCELL* $master]} {
         dict incr counts $vt
     }

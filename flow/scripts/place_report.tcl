@@ -14,12 +14,17 @@ report_wns
 puts "Hold at placement, ideal clocks (fast corner):"
 report_worst_slack -min
 
-# Threshold voltage mix
+# Threshold voltage mix, spares apart
 set counts [dict create LVT 0 RVT 0 SLVT 0]
 set total 0
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+        incr spares
+        continue
+    }
     incr total
     switch -glob $master {
         *_ASAP7_75t_L { dict incr counts LVT }
@@ -30,3 +35,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 dict for {vt count} $counts {
     puts [format "Cells %-4s %6d (%.1f%%)" $vt $count [expr {100.0 * $count / max($total, 1)}]]
 }
+puts "Spare cells $spares, LVT"
