@@ -120,6 +120,15 @@ build/check/$(1)_spares.log: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds
 		scripts/spare_report.tcl 2>&1 | tee $$@.tmp; \
 		status=$$$${PIPESTATUS[0]}; [ $$$$status -eq 0 ] && mv $$@.tmp $$@; exit $$$$status
 
+# Placed cells with the spares in green, drawn by KLayout from the outlines
+build/flow/$(1)/spares.png: build/flow/$(1)/results/asap7/$(1)/base/3_place.odb flow/igs_top/picture.tcl \
+		flow/igs_top/picture.py
+	env PICTURE_ODB=$$< PICTURE_BOXES=build/flow/$(1)/place_boxes.txt openroad -exit -no_splash -threads 1 \
+		-log build/flow/$(1)/place_boxes.log flow/igs_top/picture.tcl > /dev/null
+	klayout -zz -nc -rx -rd box_file=build/flow/$(1)/place_boxes.txt -rd png_file=build/flow/$(1)/spares_full.png \
+		-r flow/igs_top/picture.py
+	convert build/flow/$(1)/spares_full.png -colors 16 PNG8:$$@
+
 build/flow/$(1)/place.png: build/flow/$(1)/results/asap7/$(1)/base/3_place.odb flow/scripts/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_ODB=$$< PICTURE_FILE=build/flow/$(1)/place_full.png \
 		openroad -no_splash -threads $(NUM_CORES) -gui -exit flow/scripts/picture.tcl
@@ -159,7 +168,7 @@ SPARES_BAD = build/check/spares-bad
 spares-bad: $(igs_slice_RESULTS)/6_final.gds
 	@mkdir -p $(SPARES_BAD)
 	cp $(igs_slice_RESULTS)/spare_clusters.txt $(SPARES_BAD)/
-	status=0; \
+	@status=0; \
 	for kind in untie remove clock chain; do \
 		env SPOIL_ODB=$(igs_slice_RESULTS)/6_final.odb SPOIL_KIND=$$kind SPOIL_OUT=$(SPARES_BAD)/$$kind.odb \
 			openroad -exit -no_splash scripts/spare_spoil.tcl > $(SPARES_BAD)/$$kind.log 2>&1 || status=1; \
@@ -194,7 +203,8 @@ signoff-est: $(igs_est_RESULTS)/6_final.gds
 	signoff run signoff/igs_est.toml -j $(SIGNOFF_JOBS)
 
 pictures: build/flow/igs_slice/place.png build/flow/igs_est/place.png \
-	build/flow/igs_slice/route.png build/flow/igs_est/route.png
+	build/flow/igs_slice/route.png build/flow/igs_est/route.png \
+	build/flow/igs_slice/spares.png build/flow/igs_est/spares.png
 
 # Pins of slice 0 and the estimator in the top-level workload, which the
 # partition benches replay

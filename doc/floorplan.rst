@@ -233,3 +233,124 @@ straps, and 1.5% in the top, from its M9 pins to the partitions' M6 straps and
 its own cells, so the sum stays within the customer's 3%. The analysis takes
 2.0 mW for each 256x64 and 3.5 mW for each 256x128, 43 mW for the 18 small and
 2 large macros, and the logic's power from the workload run of the testbench.
+
+Spare cells
+-----------
+
+Every level carries spare gates, so that a later fix of a few gates can be
+made by changing metal only. They take about 1% of the level's logic area
+(cells without fill, taps and spares), counted when they are placed.
+
+The mix follows each level's own synthesized netlist. ``make spare-mix``
+(``scripts/spare_mix.tcl``) counts its cells by logic function and shares a
+cluster of 12 gates among the functions in proportion, with at least one of
+each. An AND or OR gate counts for its inverting twin and an AO or OA gate
+for its inverting form, since a spare inverter completes either. The kit has
+no mux, so AO22 stands in for one, with a spare inverter on the select. The
+spare of each function is its small two-input cell in LVT, the first flavor
+of ``ASAP7_USE_VT``, in a size that ``DONT_USE_CELLS`` allows (no ``xp`` or
+``x1p`` sizes). XOR2x2 is taken because it is narrower than XOR2x1 in this
+kit. There are no spare flip-flops: a new register would have to join the
+clock tree and a scan chain, which a metal-only change should not disturb.
+Adders (majority gates) and clock gates are left out as well.
+
+The counts below are from the synthesized netlists of the release 1.1 build,
+which this change leaves as they were.
+
+=============================  ========  ==============  ==============  ==============
+function (cells counted)       spare     slice           estimator       top
+=============================  ========  ==============  ==============  ==============
+inverter (INV)                 INVx1     1,449 (9.1%)    1,715 (12.3%)   2,549 (9.3%)
+buffer (BUF, HB)               BUFx2     993 (6.2%)      1,174 (8.4%)    2,697 (9.9%)
+NAND (NAND, AND)               NAND2x1   4,265 (26.8%)   3,136 (22.4%)   5,300 (19.4%)
+NOR (NOR, OR)                  NOR2x1    1,335 (8.4%)    1,627 (11.6%)   3,932 (14.4%)
+mux (AO22, AOI22, AO222)       AO22x1    138 (0.9%)      195 (1.4%)      575 (2.1%)
+AOI (AOI, AO, A2O1A1)          AOI21x1   2,484 (15.6%)   2,396 (17.1%)   5,563 (20.3%)
+OAI (OAI, OA, O2A1O1)          OAI21x1   1,658 (10.4%)   1,999 (14.3%)   4,218 (15.4%)
+XOR (XOR, XNOR)                XOR2x2    3,584 (22.5%)   1,733 (12.4%)   2,529 (9.2%)
+left out: flip-flops                     1,553           2,111           2,526
+left out: majority gates                 1,270           585             883
+=============================  ========  ==============  ==============  ==============
+
+A cluster holds these gates and two tie cells. Its TIELO drives every spare
+input in the cluster, every spare output is open, and its TIEHI, output open
+too, stands by for a fix that needs a constant one. The recipe stands in
+``IGS_SPARE_CLUSTER`` of each level's configuration.
+
+=========  ========================================================  =========
+level      gates per cluster                                         area
+=========  ========================================================  =========
+slice      INV, BUF, 2 NAND2, NOR2, AO22, 2 AOI21, 2 OAI21, 2 XOR2   1.39 um^2
+estimator  as the slice                                              1.39 um^2
+top        INV, BUF, 2 NAND2, 2 NOR2, AO22, 2 AOI21, 2 OAI21, XOR2   1.31 um^2
+=========  ========================================================  =========
+
+The clusters are placed by ``flow/scripts/spare_cells.tcl``, which the flow
+runs after global placement and before the placement repair
+(``PRE_RESIZE_TCL``). The number of clusters is 1% of the logic area over
+the cluster's area. The placement region is cut into tiles so that about
+half of the clusters fall one to a tile, and every tile that holds at least
+a tenth of an average tile's logic gets a cluster at the middle of its
+logic. The rest go to the control logic: its cells are taken tile by tile
+and along x, cut into equal shares, and each share gets a cluster at its
+middle. A cluster then goes side by side into the nearest free stretch of
+row, and the detailed placer legalizes it with the logic around it. The
+rows already stop at the SRAM halos, and placement blockages cut them
+further, so no cluster lands in a halo.
+
+=========  =============================================  ==================================
+level      control logic (instance names)                 region
+=========  =============================================  ==================================
+slice      accumulator with its bank control,             core
+           ``g_lane[*].u_lane/u_accum/*``
+estimator  report ``u_report/*``, readout control         core
+           ``u_readout/*``, math control (cells of
+           ``u_math`` outside its ``u_log_*``
+           converters)
+top        window sequencer ``u_seq/*``, register file    spine, from the west edge to the
+           ``u_regs/*``                                   estimator, so none in the channels
+=========  =============================================  ==================================
+
+Each spare is named ``spare_<cluster>_<function>_<n>`` (for example
+``spare_7_nand2_1``), and the tie net of its cluster ``spare_<cluster>_low``,
+so that a fix finds them by query. ``spare_clusters.txt`` in the results
+folder lists the clusters with their planned positions. Spares and tie nets
+are set ``dont_touch`` as they are made, which keeps every later repair of
+the flow (buffering, sizing, the Vt swaps of timing repair and hold repair)
+away from them. The tree scripts change clock nets only, and the top's
+timing ECO skips every ``dont_touch`` cell. The spares hold no flip-flop, so
+they are on no clock net and in no scan chain.
+
+The floorplan check counts the utilization of the logic alone and prints the
+spares beside it. The hold buffer share and the SLVT share are taken over
+the cells without the spares, and the placement reports list the spares
+apart from the threshold voltage mix.
+
+``make spares-slice``, ``spares-est`` and ``spares-top``
+(``scripts/spare_report.tcl``) record on the final database the spares by
+cell, their area and share of the logic, the largest distance from a logic
+cell to the nearest cluster that holds a spare of each function, and the
+decap and filler area. The record fails when a planned spare is missing,
+changed, unplaced or not ``dont_touch``, when one sits on a clock net or
+shares a net with logic or a port (a scan chain, say), when an input is not
+tied, or when an output drives a net. A fix that takes spares lists them in
+``SPARE_USED``, and they are then counted but not held to the tie rules.
+``make spares-bad`` runs the record on four spoiled copies of the final
+slice (an input untied, a spare removed, an input on the clock, an input on
+a scan chain), each of which must fail. The final checks of each level run
+the record too.
+
+The top also holds every cell whose name contains ``u_revision`` under
+``dont_touch`` from the first step of the floorplan on
+(``flow/igs_top/floorplan_pre.tcl``), ahead of the flow's tie repair, so
+that the tie cells of the REVISION register stay as their own cells with
+their names.
+
+Decap
+-----
+
+The flow's fill step fills the empty sites of the rows with the kit's
+``DECAPx10`` to ``DECAPx1`` cells and plain fillers (``FILL_CELLS``), in LVT
+and SLVT. Decap cells are taken first where they fit, and the plain fillers
+close the gaps narrower than a ``DECAPx1``. The spare record gives the
+decap and filler area of each level.

@@ -9,9 +9,11 @@ set used_patterns [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : 
 
 # Cluster recipe from the level's configuration
 set settings [level_settings $level]
-if {![dict exists $settings IGS_SPARE_CLUSTER]} {
-    report spares 0 "flow/$level/config.mk sets no IGS_SPARE_CLUSTER"
-    exit 1
+foreach name {IGS_SPARE_CLUSTER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+    if {![dict exists $settings $name]} {
+        report spares 0 "flow/$level/config.mk sets no $name"
+        exit 1
+    }
 }
 set recipe [dict get $settings IGS_SPARE_CLUSTER]
 
@@ -36,6 +38,27 @@ foreach line [split [read $file] \n] {
     }
 }
 close $file
+
+# Keep-outs: SRAM or partition halos, and at the top everything outside the
+# spine
+set keep_outs {}
+set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_outs [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+            [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}] "the halo of [$inst getName]"]
+    }
+}
+set region {}
+if {$level eq "igs_top"} {
+    foreach name {IGS_SPINE_HEIGHT IGS_CHANNEL_LIMIT} {
+        set ::env($name) [dict get $settings $name]
+    }
+    source flow/igs_top/geometry.tcl
+    set region [lmap value [list 0 $spine_bottom $est_west $spine_top] {expr {round($value * $dbu)}}]
+}
 
 # Instances by kind
 set spares [dict create]
@@ -63,7 +86,14 @@ foreach inst [$block getInsts] {
     }
     set logic_area [expr {$logic_area + [area $master]}]
     lassign [$inst getLocation] x y
-    lappend logic [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+    set x [expr {$x + [$master getWidth] / 2}]
+    set y [expr {$y + [$master getHeight] / 2}]
+    set inside 1
+    if {[llength $region]} {
+        lassign $region x0 y0 x1 y1
+        set inside [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+    }
+    lappend logic [list $x $y $name $inside]
 }
 
 # Every planned spare, in its place, untouchable, off the clock and the
@@ -98,6 +128,19 @@ foreach cluster $planned {
             }
             lassign [$inst getLocation] x y
             dict lappend cluster_points $cluster [list $x $y]
+            set box [$inst getBBox]
+            foreach keep_out $keep_outs {
+                lassign $keep_out x0 y0 x1 y1 what
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    lappend faults "$name in $what"
+                }
+            }
+            if {[llength $region]} {
+                lassign $region x0 y0 x1 y1
+                if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+                    lappend faults "$name outside the spine"
+                }
+            }
 
             set is_used 0
             foreach pattern $used_patterns {
@@ -162,13 +205,22 @@ if {[llength $used]} {
 }
 
 # Largest distance from a logic cell to the nearest cluster that still holds
-# a spare of each function, Manhattan, from the middle of the cluster
+# a spare of each function, Manhattan, from the middle of the cluster. At the
+# top, the port buffers and repeaters outside the spine are counted apart.
 set middles [dict create]
 dict for {cluster points} $cluster_points {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     dict set middles $cluster [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+proc reach_figures {distances} {
+    if {![llength $distances]} {
+        return {0.0 none 0.0}
+    }
+    set distances [lsort -real -index 0 $distances]
+    set typical [lindex $distances [expr {int(0.99 * ([llength $distances] - 1))}] 0]
+    return [concat [lindex $distances end] $typical]
 }
 set reach [dict create]
 foreach {function cell count} $recipe {
@@ -180,9 +232,10 @@ foreach {function cell count} $recipe {
     set holders [lsort -unique [dict get $type_clusters $function]]
     if {![dict exists $reach $holders]} {
         set centers [lmap cluster $holders {dict get $middles $cluster}]
-        set largest 0
+        set inner {}
+        set outer {}
         foreach cell_point $logic {
-            lassign $cell_point x y
+            lassign $cell_point x y name inside
             set nearest ""
             foreach center $centers {
                 set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
@@ -190,12 +243,19 @@ foreach {function cell count} $recipe {
                     set nearest $distance
                 }
             }
-            set largest [expr {max($largest, $nearest)}]
+            lappend [expr {$inside ? "inner" : "outer"}] [list [expr {double($nearest) / $dbu}] $name]
         }
-        dict set reach $holders [expr {double($largest) / $dbu}]
+        dict set reach $holders [list [reach_figures $inner] [reach_figures $outer] [llength $outer]]
     }
-    puts [format "  %-6s %-22s in %2d clusters, every logic cell within %.1f um" \
-        $function $cell [llength $holders] [dict get $reach $holders]]
+    lassign [dict get $reach $holders] inner outer outside
+    lassign $inner largest farthest typical
+    puts [format "  %-6s %-22s in %2d clusters, every logic cell%s within %.1f um (%s), 99%% within %.1f um" \
+        $function $cell [llength $holders] [expr {[llength $region] ? " of the spine" : ""}] $largest $farthest $typical]
+    if {$outside} {
+        lassign $outer largest farthest typical
+        puts [format "         %d cells outside the spine within %.1f um (%s), 99%% within %.1f um" \
+            $outside $largest $farthest $typical]
+    }
 }
 
 # Fill

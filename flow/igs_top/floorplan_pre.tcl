@@ -15,4 +15,4 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr revision_ties
     }
 }
-utl::info FLW 769 "Revision: $revision_ties cells under dont_touch"
+utl::info FLW 824 "Revision: $revision_ties cells under dont_touch"

@@ -13,14 +13,14 @@ set cluster_width 0
 foreach {function cell count} $recipe {
     set master [$db findMaster $cell]
     if {$master eq "NULL"} {
-        utl::error FLW 770 "Spare cells: the kit has no cell $cell"
+        utl::error FLW 820 "Spare cells: the kit has no cell $cell"
     }
     set cluster_area [expr {$cluster_area + $count * double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     incr cluster_width [expr {$count * [$master getWidth]}]
 }
 set functions [lmap {function cell count} $recipe {set function}]
 if {"tielo" ni $functions || "tiehi" ni $functions} {
-    utl::error FLW 771 "Spare cells: the recipe has no tielo or tiehi"
+    utl::error FLW 821 "Spare cells: the recipe has no tielo or tiehi"
 }
 
 # Region
@@ -139,7 +139,7 @@ foreach row [$block getRows] {
     }
 }
 if {![llength $spans]} {
-    utl::error FLW 772 "Spare cells: no row in the region is wide enough for a cluster"
+    utl::error FLW 822 "Spare cells: no row in the region is wide enough for a cluster"
 }
 
 # Clusters
@@ -196,6 +196,6 @@ global_connect
 set_dont_touch [get_cells spare_*]
 set_dont_touch [get_nets spare_*]
 
-utl::info FLW 773 [format "Spare cells: %d clusters (%d on tiles, %d at control logic) of %.2f um2, %.1f um2 for %.1f um2 of logic (%.2f%%)" \
+utl::info FLW 823 [format "Spare cells: %d clusters (%d on tiles, %d at control logic) of %.2f um2, %.1f um2 for %.1f um2 of logic (%.2f%%)" \
     $index [llength [lsearch -all -index 2 $points tile]] [llength [lsearch -all -index 2 $points control]] \
     $cluster_area [expr {$index * $cluster_area}] $logic_area [expr {100.0 * $index * $cluster_area / $logic_area}]]
