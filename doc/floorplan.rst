@@ -340,6 +340,25 @@ slice (an input untied, a spare removed, an input on the clock, an input on
 a scan chain), each of which must fail. The final checks of each level run
 the record too.
 
+The record of the layouts of this work (slice run 16 and estimator run 12
+routed, top run 19 placed, record "Spare cells") gives:
+
+=====================================  ==========  ==========  ===========================
+figure                                 slice       estimator   top
+=====================================  ==========  ==========  ===========================
+clusters                               18          16          32
+spares, ties included                  252         224         448
+spare area                             24.9 um^2   22.2 um^2   42.0 um^2
+share of the logic area                0.93%       0.89%       1.01%
+farthest logic cell from a cluster     35.0 um     34.5 um     24.3 um (spine)
+99% of the logic within                28.7 um     31.3 um     19.6 um (spine)
+=====================================  ==========  ==========  ===========================
+
+The partitions' share is under 1% because the clock tree and hold repair add
+logic after the spares are placed. At the top, the 4,596 cells outside the
+spine (port buffers and repeaters in the channels and edge bands) are up to
+121 um from a cluster.
+
 The top also holds every cell whose name contains ``u_revision`` under
 ``dont_touch`` from the first step of the floorplan on
 (``flow/igs_top/floorplan_pre.tcl``), ahead of the flow's tie repair, so
@@ -350,7 +369,18 @@ Decap
 -----
 
 The flow's fill step fills the empty sites of the rows with the kit's
-``DECAPx10`` to ``DECAPx1`` cells and plain fillers (``FILL_CELLS``), in LVT
-and SLVT. Decap cells are taken first where they fit, and the plain fillers
-close the gaps narrower than a ``DECAPx1``. The spare record gives the
-decap and filler area of each level.
+``DECAPx10`` to ``DECAPx1`` cells and plain fillers (``FILL_CELLS``), in the
+threshold flavor of the cells around them. The widest cell that fits goes
+first, so the plain fillers (one or two sites) only close the gaps narrower
+than a ``DECAPx1`` (four sites). The spare record gives the decap and filler
+area of each level.
+
+==========  =====================================  ================================
+level       decap                                  plain filler
+==========  =====================================  ================================
+slice       18,527 cells, 4,025.8 um^2 (38.9%)     12,304 cells, 256.2 um^2 (2.5%)
+estimator   22,787 cells, 5,261.5 um^2 (40.4%)     11,737 cells, 244.3 um^2 (1.9%)
+==========  =====================================  ================================
+
+The shares are of the core area, on slice run 16 and estimator run 12. The
+top was not routed in this work.

@@ -41,6 +41,8 @@ run  level      stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      a
 14   igs_slice  final         +6.8      0         +7.8      0         0        2,760       54.20%  21,828
 11   igs_est    final         +32.9     0         +10.4     0         0        2,483       52.07%  18,705
 15   igs_slice  final         +8.0      0         +2.4      0         0        2,672       53.34%  20,914
+16   igs_slice  final         +9.2      0         +8.6      0         0        2,677       53.40%  20,992
+12   igs_est    final         +32.0     0         +9.0      0         0        2,481       52.06%  18,705
 ===  =========  ============  ========  ========  ========  ========  =======  ==========  ======  ======
 
 From run 9 the partitions run at ``NUM_CORES=7``, and final setup and hold
@@ -59,7 +61,10 @@ offers SLVT cells to timing repair (commit b4b189f); the release build of
 release 1.1 at commit c6ea663 repeated it and estimator run 11 figure for
 figure (the same netlists and DEFs), with top run 18 on the new slice
 views. Slice run 15's hold at SS, which this table does not show, is
-+0.05 ps (record "Release 1.1").
++0.05 ps (record "Release 1.1"). Slice run 16 and estimator run 12 add the
+spare cells to release 1.1 from placement on, at ``NUM_CORES=4`` (record
+"Spare cells"). Their area, utilization and cell count leave the spares out,
+and their slack comes from ``signoff run --only`` with the timing checks.
 
 The top's runs 1 to 6 are in the record of its placement. From run 7 on:
 
@@ -89,6 +94,7 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 16   igs_top  final         +16.5     0         +6.1      0         pass     4,720       39,134
 17   igs_top  final         +15.3     0         +6.3      0         pass     4,800       39,452
 18   igs_top  final         +15.7     0         +5.3      0         pass     4,743       39,217
+19   igs_top  placement     -6.4      -51.9     not run   not run   0        4,165       34,836
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
@@ -156,6 +162,10 @@ Records:
   every level, all passing, with the power tables before and after, the
   paths at the gates and SRAMs, flat timing, the boundary table and the
   clock budget against measured insertion (``release_1.1.rst``)
+* Spare cells: release 1.1 with spare cell clusters from placement on,
+  slice run 16 and estimator run 12 to GDS with their timing sign-off, top
+  run 19 through placement, the spare record of each level and its failure
+  on four spoiled copies of the slice
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)

@@ -132,6 +132,8 @@ and Python 3 with NumPy.
 | `make views-slice views-est` | partitions to GDS and their views for the top (`build/top-views/`) |
 | `make finish-top` | the top to GDS on the partition views |
 | `make flat-timing` | flat timing over both levels at SS and FF in both modes |
+| `make spares-slice spares-est spares-top` | record of the spare cells and the decap of each final layout ("Floorplan" document, section "Spare cells"); `make spares-bad` shows it failing on spoiled copies of the slice |
+| `make spare-mix` | cells by logic function in each synthesized netlist, and the spare cluster in proportion |
 | `make check-ir-sum` | the top's IR drop plus each partition's, per rail |
 | `make picture-top` | pictures of the placed and the routed top |
 | `tb/run_bench.sh` | the twelve bench runs in Verilator |
