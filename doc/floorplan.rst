@@ -250,12 +250,13 @@ no mux, so AO22 stands in for one, with a spare inverter on the select. The
 spare of each function is its small two-input cell in LVT, the first flavor
 of ``ASAP7_USE_VT``, in a size that ``DONT_USE_CELLS`` allows (no ``xp`` or
 ``x1p`` sizes). XOR2x2 is taken because it is narrower than XOR2x1 in this
-kit. There are no spare flip-flops: a new register would have to join the
-clock tree and a scan chain, which a metal-only change should not disturb.
+kit. There are no spare flip-flops, because a new register would have to
+join the clock tree and a scan chain, which a metal-only change should not
+disturb.
 Adders (majority gates) and clock gates are left out as well.
 
 The counts below are from the synthesized netlists of the release 1.1 build,
-which this change leaves as they were.
+which the spares do not change.
 
 =============================  ========  ==============  ==============  ==============
 function (cells counted)       spare     slice           estimator       top
@@ -291,8 +292,8 @@ runs after global placement and before the placement repair
 the cluster's area. The placement region is cut into tiles so that about
 half of the clusters fall one to a tile, and every tile that holds at least
 a tenth of an average tile's logic gets a cluster at the middle of its
-logic. The rest go to the control logic: its cells are taken tile by tile
-and along x, cut into equal shares, and each share gets a cluster at its
+logic. The rest go to the control logic. Its cells are taken tile by tile
+and along x and cut into equal shares, and each share gets a cluster at its
 middle. A cluster then goes side by side into the nearest free stretch of
 row, and the detailed placer legalizes it with the logic around it. The
 rows already stop at the SRAM halos, and placement blockages cut them
@@ -340,8 +341,8 @@ slice (an input untied, a spare removed, an input on the clock, an input on
 a scan chain), each of which must fail. The final checks of each level run
 the record too.
 
-The record of the layouts of this work (slice run 16 and estimator run 12
-routed, top run 19 placed, record "Spare cells") gives:
+The record gives these figures on slice run 16 and estimator run 12
+(routed) and top run 19 (placed), record "Spare cells".
 
 =====================================  ==========  ==========  ===========================
 figure                                 slice       estimator   top
