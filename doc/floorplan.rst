@@ -312,6 +312,11 @@ top        window sequencer ``u_seq/*``, register file    spine, from the west e
            ``u_regs/*``                                   estimator, so none in the channels
 =========  =============================================  ==================================
 
+At global placement these patterns take 4,928 of the slice's 19,206 cells,
+7,125 of the estimator's 16,480 and 2,944 of the top's 34,787. The
+estimator's share is large because ``u_math`` holds its squarers besides
+its control, and the synthesized names do not tell them apart.
+
 Each spare is named ``spare_<cluster>_<function>_<n>`` (for example
 ``spare_7_nand2_1``), and the tie net of its cluster ``spare_<cluster>_low``,
 so that a fix finds them by query. ``spare_clusters.txt`` in the results

@@ -78,8 +78,16 @@ listed input, though the final netlists hold every spare (for example
 ``NAND2x1_ASAP7_75t_L spare_0_nand2_0 (.A(spare_0_low), ...)``) with its
 outputs open. ``equiv`` proves all 1,557 registers and 64 outputs of the
 slice equal to the synthesized netlist. No ``[[allow]]`` entry was needed.
-The other sign-off checks (DRC, LVS, power, drop, benches on the netlists)
-were not run on these layouts.
+
+Two more runs of the slice's sign-off took the layout and power checks.
+``--only placement,macros,grid,routing,antenna,drc,lvs,gatesim`` passed
+every check it ran (antenna is not applicable in this kit), with a cell
+area of 2,702.2 um^2, which counts the spares. ``--only power,ir,goals``
+gave 17.35 mW on the workload (release 1.1: 17.32 mW, goal 19.5 mW) and a
+static drop of 0.39% on VDD and 0.42% on VSS (release 1.1: 0.39% and
+0.42%). Its ``goals`` check stopped on the die area goal, which that run
+had no figure for, since the placement check that measures it was left
+out; the layout run above measured 10,824 um^2 against at most 10,825.
 
 Bad inputs
 ----------
