@@ -87,7 +87,13 @@ gave 17.35 mW on the workload (release 1.1: 17.32 mW, goal 19.5 mW) and a
 static drop of 0.39% on VDD and 0.42% on VSS (release 1.1: 0.39% and
 0.42%). Its ``goals`` check stopped on the die area goal, which that run
 had no figure for, since the placement check that measures it was left
-out; the layout run above measured 10,824 um^2 against at most 10,825.
+out. The layout run above measured 10,824 um^2 against at most 10,825.
+
+The estimator's ``--only placement,macros,grid,routing,drc,lvs,power,ir``
+passed every check, with a cell area of 2,503 um^2, 16.31 mW on the
+workload (release 1.1: 16.34 mW, goal 18.0 mW) and a static drop of
+0.52% on VDD and 0.65% on VSS (release 1.1: 0.52% and 0.55%, limit 1.5%).
+Its benches on the netlists were not run.
 
 Bad inputs
 ----------
