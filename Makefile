@@ -33,6 +33,28 @@ all:
 	done; \
 	exit $$status
 
+# Views for the top: the clock edge and insertion at the clk pin, then
+# Liberty with that edge, at SS, TT and FF, each in a session of its own, the
+# LEF abstract and the GDS. Level $(1), results $(2), views folder $(3),
+# threads $(4).
+define partition_views
+mkdir -p $(3)
+for corner in slow typical fast; do \
+	for step in clock_entry views; do \
+		env VIEW_LEVEL=$(1) VIEW_CORNER=$$corner VIEW_FOLDER=$(3) \
+			VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef \
+			VIEW_SDC=constraints/$(1).sdc FLOW_HOME=$(FLOW_HOME) \
+			openroad -exit -no_splash -threads $(4) \
+			-log $(3)/$(1)_$${corner}_$$step.log \
+			flow/scripts/$$step.tcl > /dev/null || exit 1; \
+	done; \
+done
+env VIEW_LEVEL=$(1) VIEW_FOLDER=$(3) VIEW_ODB=$(2)/6_final.odb \
+	openroad -exit -no_splash -log $(3)/$(1)_abstract.log \
+	flow/scripts/abstract.tcl > /dev/null
+cp $(2)/6_final.gds $(3)/$(1).gds
+endef
+
 # Hardened partitions
 # Each stage reruns from its own database when the files it reads change, and
 # the later stages follow from theirs.
@@ -77,26 +99,9 @@ build/flow/$(1)/results/asap7/$(1)/base/6_final.gds: build/flow/$(1)/results/asa
 	$$($(1)_FLOW) do-finish
 	$$($(1)_FLOW) do-gds
 
-# Views for the top: the clock edge and insertion at the clk pin, then
-# Liberty with that edge, at SS, TT and FF, each in a session of its own, the
-# LEF abstract and the GDS
 $(TOP_VIEWS)/$(1).done: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds \
 		$(VIEW_SCRIPTS) constraints/$(1).sdc
-	@mkdir -p $(TOP_VIEWS)
-	for corner in slow typical fast; do \
-		for step in clock_entry views; do \
-			env VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_FOLDER=$(TOP_VIEWS) \
-				VIEW_ODB=$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef \
-				VIEW_SDC=constraints/$(1).sdc FLOW_HOME=$(FLOW_HOME) \
-				openroad -exit -no_splash -threads $(NUM_CORES) \
-				-log $(TOP_VIEWS)/$(1)_$$$${corner}_$$$$step.log \
-				flow/scripts/$$$$step.tcl > /dev/null || exit 1; \
-		done; \
-	done
-	env VIEW_LEVEL=$(1) VIEW_FOLDER=$(TOP_VIEWS) VIEW_ODB=$$($(1)_RESULTS)/6_final.odb \
-		openroad -exit -no_splash -log $(TOP_VIEWS)/$(1)_abstract.log \
-		flow/scripts/abstract.tcl > /dev/null
-	cp $$($(1)_RESULTS)/6_final.gds $(TOP_VIEWS)/$(1).gds
+	$$(call partition_views,$(1),$$($(1)_RESULTS),$(TOP_VIEWS),$(NUM_CORES))
 	touch $$@
 
 # Project checks on the final layout, one line each
@@ -166,6 +171,9 @@ partition-cases:
 
 # Top level
 include flow/top.mk
+
+# Metal-only ECO stage
+include eco/eco.mk
 
 # Full sign-off from a clean checkout: every level to GDS, the command at
 # every level, and the project's own checks. It runs in four phases, with the

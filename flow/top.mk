@@ -111,19 +111,25 @@ check-top: build/check/igs_top_final.log
 
 # Flat timing over both levels at SS and FF in both modes, on the netlists
 # and parasitics that the three sign-off runs extracted
+# (the four runs side by side; log folder $(1), partition views $(2), further
+# settings $(3))
 CLOCK_TARGET = $(shell sed -n 's/^export IGS_CLOCK_TARGET = //p' flow/igs_top/config.mk)
+define flat_timing_runs
+@mkdir -p $(1)
+status=0; pids=; \
+for run in slow:func fast:func slow:shift fast:shift; do \
+	corner=$${run%%:*}; mode=$${run##*:}; \
+	env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TARGET=$(CLOCK_TARGET) FLAT_VIEWS=$(2) \
+		$(3) FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit scripts/flat_timing.tcl \
+		> $(1)/flat_$${corner}_$${mode}.log 2>&1 & \
+	pids="$$pids $$!"; \
+done; \
+for pid in $$pids; do wait $$pid || status=1; done; \
+grep -h -E '^(PASS|FAIL|Clock|  )' $(1)/flat_*.log; exit $$status
+endef
+
 flat-timing:
-	@mkdir -p build/check
-	status=0; pids=; \
-	for run in slow:func fast:func slow:shift fast:shift; do \
-		corner=$${run%%:*}; mode=$${run##*:}; \
-		env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TARGET=$(CLOCK_TARGET) FLAT_VIEWS=$(TOP_VIEWS) \
-			FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit scripts/flat_timing.tcl \
-			> build/check/flat_$${corner}_$${mode}.log 2>&1 & \
-		pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h -E '^(PASS|FAIL|Clock|  )' build/check/flat_*.log; exit $$status
+	$(call flat_timing_runs,build/check,$(TOP_VIEWS),)
 
 # Static IR drop of the design: the top's worst drop plus each partition's,
 # per rail, from the three sign-off runs

@@ -10,6 +10,16 @@ set kit $::env(FLOW_HOME)/platforms/asap7
 set runs [expr {[info exists ::env(FLAT_RUNS)] ? $::env(FLAT_RUNS) : "build/signoff"}]
 set target $::env(FLAT_TARGET)
 set views $::env(FLAT_VIEWS)
+
+# A partition's ECO case (FLAT_ECO, its level and case folder) stands in for
+# that partition of the build, with the case's own sign-off run and views.
+set level_runs [dict create igs_slice $runs/igs_slice igs_est $runs/igs_est igs_top $runs/igs_top]
+set level_views [dict create igs_slice $views igs_est $views]
+if {[info exists ::env(FLAT_ECO)]} {
+    lassign $::env(FLAT_ECO) eco_level eco_folder
+    dict set level_runs $eco_level $eco_folder/signoff
+    dict set level_views $eco_level $eco_folder/views
+}
 source scripts/check_common.tcl
 
 proc need {path} {
@@ -31,7 +41,7 @@ foreach ram {fakeram_256x64 fakeram_256x128} {
 
 # Final netlists of every level
 foreach level {igs_slice igs_est igs_top} {
-    read_verilog [need $runs/$level/layout/final.v]
+    read_verilog [need [dict get $level_runs $level]/layout/final.v]
 }
 link_design igs_top
 
@@ -48,9 +58,9 @@ if {[llength $partitions] != 10} {
     exit 1
 }
 set extraction [dict get {slow SS fast FF} $corner]
-read_spef [need $runs/igs_top/parasitics/$extraction.spef]
+read_spef [need [dict get $level_runs igs_top]/parasitics/$extraction.spef]
 foreach {instance master} $partitions {
-    read_spef -path $instance [need $runs/$master/parasitics/$extraction.spef]
+    read_spef -path $instance [need [dict get $level_runs $master]/parasitics/$extraction.spef]
 }
 
 # The top's constraints, in the mode under test, on the built trees
@@ -193,7 +203,7 @@ dict for {group times} $groups {
             puts "FAIL flat_timing: no clock arrival at $group/clk"
             exit 1
         }
-        set file [open [need $views/${master}_$corner.insertion]]
+        set file [open [need [dict get $level_views $master]/${master}_$corner.insertion]]
         set internal [string trim [read $file]]
         close $file
         if {$corner eq "slow"} {

@@ -1,10 +1,17 @@
 include = "signoff/igs_slice.limits.toml"
 design = "designs/igs_slice.json"
 
+# Results of the build, which the ECO stage points at its own variant
+# (signoff/eco)
+[vars]
+build = "build"
+results = "$build/flow/igs_slice/results/asap7/igs_slice/base"
+synth = "$results/1_2_yosys.v"
+
 [files]
-synth = "build/flow/igs_slice/results/asap7/igs_slice/base/1_2_yosys.v"
-odb = "build/flow/igs_slice/results/asap7/igs_slice/base/6_final.odb"
-gds = "build/flow/igs_slice/results/asap7/igs_slice/base/6_final.gds"
+synth = "$synth"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

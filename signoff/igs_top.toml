@@ -1,14 +1,18 @@
 include = "signoff/igs_top.limits.toml"
 design = "design.json"
 
-# The flow's results of the top; another run is judged with -D top=FOLDER
+# The flow's results of the top; another run is judged with -D top=FOLDER,
+# and the ECO stage points them at its own variant (signoff/eco)
 [vars]
-top = "build/flow/igs_top"
+build = "build"
+top = "$build/flow/igs_top"
+results = "$top/results/asap7/igs_top/base"
+synth = "$results/1_2_yosys.v"
 
 [files]
-synth = "$top/results/asap7/igs_top/base/1_2_yosys.v"
-odb = "$top/results/asap7/igs_top/base/6_final.odb"
-gds = "$top/results/asap7/igs_top/base/6_final.gds"
+synth = "$synth"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # SRAMs inside the partitions, for simulation of the RTL
 [[macro]]
@@ -22,15 +26,15 @@ model = ["tb/models/fakeram_256x128.v"]
 # Hardened partitions, by the views written from their own databases
 [[macro]]
 name = "igs_slice"
-lef = "build/top-views/igs_slice.lef"
-gds = "build/flow/igs_slice/results/asap7/igs_slice/base/6_final.gds"
-lib = { slow = "build/top-views/igs_slice_slow.lib", typical = "build/top-views/igs_slice_typical.lib", fast = "build/top-views/igs_slice_fast.lib" }
+lef = "$build/top-views/igs_slice.lef"
+gds = "$build/flow/igs_slice/results/asap7/igs_slice/base/6_final.gds"
+lib = { slow = "$build/top-views/igs_slice_slow.lib", typical = "$build/top-views/igs_slice_typical.lib", fast = "$build/top-views/igs_slice_fast.lib" }
 
 [[macro]]
 name = "igs_est"
-lef = "build/top-views/igs_est.lef"
-gds = "build/flow/igs_est/results/asap7/igs_est/base/6_final.gds"
-lib = { slow = "build/top-views/igs_est_slow.lib", typical = "build/top-views/igs_est_typical.lib", fast = "build/top-views/igs_est_fast.lib" }
+lef = "$build/top-views/igs_est.lef"
+gds = "$build/flow/igs_est/results/asap7/igs_est/base/6_final.gds"
+lib = { slow = "$build/top-views/igs_est_slow.lib", typical = "$build/top-views/igs_est_typical.lib", fast = "$build/top-views/igs_est_fast.lib" }
 
 [[mode]]
 name = "func"
