@@ -3,6 +3,7 @@
 onto spare cells, and a proof of the patch, written as patch.json."""
 import argparse
 import glob
+import hashlib
 import json
 import os
 import re
@@ -366,7 +367,9 @@ def compare(gold, gate, folder, name, names, inputs, outputs, patch=None):
     A miter of the two is swept by ABC, which turns every point that it
     proves equal into a constant. Each point left over is then solved on
     its own cone: a counterexample makes it differ, a solver that runs out
-    of conflicts leaves it undecided."""
+    of conflicts leaves it undecided. Yosys's equiv_simple, which proves
+    every point on a cone of its own, took 58 minutes on the slice where
+    the sweep takes seconds."""
     replaced, extra = patch if patch else ({}, ())
     gold.write(os.path.join(folder, f"{name}_gold.v"), "gold", names, inputs, outputs,
                replaced=replaced, extra=extra)
@@ -504,7 +507,10 @@ def spare_liberty(masters, cells, path):
 def map_cone(gate, points, names, spares, cells, folder):
     cone_cells, leaves = gate.cone(points)
     gate.write(os.path.join(folder, "cone.v"), "cone", names, leaves, points, cells=cone_cells)
-    liberty = os.path.join(folder, "spares.lib")
+    # Yosys keeps a converted copy of a Liberty file by its path, so each
+    # spare set gets a file of its own.
+    digest = hashlib.sha1(" ".join(sorted(spares)).encode()).hexdigest()[:12]
+    liberty = os.path.join(folder, f"spares_{digest}.lib")
     spare_liberty(spares, cells, liberty)
     run_yosys("map.tcl", "map", folder, spares=liberty, cone=f"{folder}/cone.v", json=f"{folder}/mapped.json")
     with open(os.path.join(folder, "mapped.json")) as source:
@@ -677,8 +683,9 @@ def main():
         # Routed database and spare masters
         routed = read_routed(args.routed, folder)
         routed_instances, _, routed_pins = routed
-        spare_masters = sorted({master for name, master in routed_instances.items()
-                                if name.split("/")[-1].startswith("spare_")})
+        spare_count = Counter(master for name, master in routed_instances.items()
+                              if name.split("/")[-1].startswith("spare_"))
+        spare_masters = sorted(spare_count)
         if spare_masters:
             step(f"spare masters from the routed database: {' '.join(spare_masters)}")
         else:
@@ -693,6 +700,7 @@ def main():
             raise Failure(f"spare masters not in the libraries: {' '.join(unknown)}")
         spare_logic = [master for master in spare_masters
                        if is_logic(cells[master]) and tie_value(cells[master]) is None]
+        spare_ties = {tie_value(cells[master]) for master in spare_masters} - {None}
 
         # Flattened netlists
         libraries = library_paths + macro_paths
@@ -749,10 +757,33 @@ def main():
         patch = {"level": args.level,
                  "changed_registers": [routed_name(base.instance[name][0]) for name in registers],
                  "ties": tie_changes, "cells": [], "connect": []}
-        if changed:
-            module, leaves = map_cone(gate, changed, names, set(spare_logic), cells, folder)
-            step(f"cone of {len(changed)} points from {len(leaves)} leaves mapped")
-            patch["cells"], patch["connect"] = patch_from_mapped(module, names, base, set(spare_logic), routed)
+        # A master that the layout has too few of is taken off the list and
+        # the cones are mapped again, as long as the rest can still map them.
+        allowed = set(spare_logic)
+        while changed:
+            try:
+                module, leaves = map_cone(gate, changed, names, allowed, cells, folder)
+            except Failure as failure:
+                if allowed == set(spare_logic):
+                    raise
+                raise Failure(f"the spares left after taking off those in short supply cannot map the cones ({failure})")
+            step(f"cone of {len(changed)} points from {len(leaves)} leaves mapped onto {len(allowed)} masters")
+            patch["cells"], patch["connect"] = patch_from_mapped(module, names, base, allowed, routed)
+            short = {master: count for master, count in Counter(cell["master"] for cell in patch["cells"]).items()
+                     if spare_count and count > spare_count[master]}
+            if not short:
+                break
+            log("    more cells than spares: "
+                + " ".join(f"{master} {count} of {spare_count[master]}" for master, count in short.items()), report)
+            allowed -= set(short)
+
+        # Constants and changed ties need spare tie cells of their value
+        constants = {value["const"] for cell in patch["cells"] for value in cell["inputs"].values()
+                     if "const" in value}
+        constants |= {entry["from"]["const"] for entry in patch["connect"] if "const" in entry["from"]}
+        constants |= set(tie_values.values())
+        if constants - spare_ties:
+            raise Failure(f"the patch needs a tie to {sorted(constants - spare_ties)} and no spare master gives it")
 
         # Names against the routed database
         for entry in patch["connect"]:
