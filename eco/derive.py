@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist side of the metal-only ECO: changed registers, their cones mapped
-onto spare cells, and a proof of the patch, written as patch.json."""
+"""Spare cell patch of one level from its changed netlist"""
 import argparse
 import glob
 import hashlib
@@ -121,7 +120,7 @@ def function_verilog(function, operands):
         position += 1
         return tokens[position - 1]
 
-    # Liberty precedence: invert, then xor, then and, then or
+    # Liberty binds inversion first, then xor, and, or
     def primary():
         token = take()
         if token == "!":
@@ -473,7 +472,7 @@ def read_routed(odb, folder):
 
 
 def routed_name(path):
-    """Instance path as OpenDB spells it: brackets escaped, hierarchy by slash."""
+    """Instance path as OpenDB spells it, with escaped brackets and a slash between levels."""
     return path.replace("[", "\\[").replace("]", "\\]")
 
 
@@ -799,7 +798,7 @@ def main():
             json.dump(patch, output, indent=2)
             output.write("\n")
 
-        # Proof: the base with the patch read back from patch.json equals the changed netlist
+        # Proof that the base with the patch, as read back from the file, equals the changed netlist
         with open(candidate) as source:
             written = json.load(source)
         differ, unproven = compare(base, gate, folder, "proof", names, inputs, points,
