@@ -88,12 +88,12 @@ three threads on a shared machine.
 ==========  =========================  ========================================  ===========
 case        changed registers          patch cells                               time
 ==========  =========================  ========================================  ===========
-eco_slice   ``rd_en_q``                4: 2 AND2x2, 1 AOI21x1, 1 NAND2x1         97 s
-eco_top     ``u_input/index_error``    28: 10 XOR2x1, 8 NOR2x1, 5 NAND2x1,       102 s
+eco_slice   ``rd_en_q``                4: 2 AND2x2, 1 AOI21x1, 1 NAND2x1         106 s
+eco_top     ``u_input/index_error``    28: 10 XOR2x1, 8 NOR2x1, 5 NAND2x1,       125 s
                                        3 XNOR2x1, 1 AND2x2, 1 AOI21x1
 ==========  =========================  ========================================  ===========
 
-Synthesis takes about half of each run. In each case the proof covered every
+Synthesis takes 51 s of the slice run and 37 s of the top run. In each case the proof covered every
 compare point of the level (3,541 in the slice, 6,143 in the top).
 
 The benches were run both ways with ``tests/extra/run.sh igs_slice`` and

@@ -38,7 +38,7 @@ done
 start=$(date +%s)
 
 # Changed copy of the RTL
-rm -rf "$work/rtl" "$work/flow"
+rm -rf "$work/rtl" "$work/synth"
 mkdir -p "$work"
 cp -r rtl "$work/rtl"
 patch -d "$work" -p1 --quiet --no-backup-if-mismatch --forward <"${patches[0]}"
@@ -47,14 +47,14 @@ patch -d "$work" -p1 --quiet --no-backup-if-mismatch --forward <"${patches[0]}"
 # the partition views of BUILD.
 sources=$(ls "$work"/rtl/*.v | sort | tr '\n' ' ')
 env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -f "$FLOW_HOME/Makefile" \
-    DESIGN_CONFIG="flow/$level/config.mk" WORK_HOME="$work/flow" FLOW_VARIANT="$variant" \
+    DESIGN_CONFIG="flow/$level/config.mk" WORK_HOME="$work/synth" FLOW_VARIANT="$variant" \
     NUM_CORES="$NUM_CORES" VERILOG_FILES="$sources" VERILOG_INCLUDE_DIRS="$work/rtl" \
     TOP_VIEWS="$build/top-views" synth >"$work/synth.log" 2>&1 || {
     tail -n 20 "$work/synth.log" >&2
     echo "derive: the flow's synthesis failed, see $work/synth.log" >&2
     exit 1
 }
-netlist=$work/flow/results/asap7/$level/$variant/1_2_yosys.v
+netlist=$work/synth/results/asap7/$level/$variant/1_2_yosys.v
 if [ ! -s "$netlist" ]; then
     echo "derive: no netlist at $netlist" >&2
     exit 1
