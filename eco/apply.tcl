@@ -204,6 +204,21 @@ if {[llength $problems]} {
     utl::error FLW 931 "ECO: [llength $problems] patch entries cannot be mapped onto $::env(ECO_ODB)"
 }
 
+# Input buffer of a port
+# The flow buffers every input port, and logic takes the buffer's output, so
+# no port meets logic without a buffer.
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        return NULL
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return NULL
+    }
+    return $inst
+}
+
 # Points that a patch cell connects
 # Pins and ports count where they stand, other patch cells once they have a
 # spare, and the register pins that the cell drives.
@@ -216,7 +231,11 @@ proc source_point {source} {
             return [inst_center [[$block findITerm $value] getInst]]
         }
         port {
-            set box [[$block findBTerm $value] getBBox]
+            set bterm [$block findBTerm $value]
+            if {[port_buffer $bterm] ne "NULL"} {
+                return [inst_center [port_buffer $bterm]]
+            }
+            set box [$bterm getBBox]
             return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
         cell {
@@ -399,6 +418,9 @@ proc source_net {source target} {
         }
         port {
             set bterm [$block findBTerm $value]
+            if {[port_buffer $bterm] ne "NULL"} {
+                return [output_net [output_iterm [port_buffer $bterm]]]
+            }
             if {[$bterm getNet] eq "NULL"} {
                 $bterm connect [new_net $value]
             }
@@ -486,32 +508,69 @@ dict for {name flag} $changed {
 global_route -end_incremental
 
 # Detailed routing
-# On a routed slice the router stopped in its third pass with DRT-1231 (a
-# scan enable pin without access point) on a net that no edit touched. Such
-# a net loses its wire as well, and the router runs again.
+# The router finds 168 spacing violations between clock nets and the supply
+# rails of the routed slice as it stands, which no pass removes, and its
+# third pass then stopped with DRT-1231 (a scan pin without access point) on
+# a net that no edit touched. Each run therefore stops after two passes, and
+# runs repeat while a violation touches a rerouted net. A net named by
+# DRT-1231 loses its wire as well, and the router runs again.
+proc unescaped {name} {
+    return [string map {\\ ""} $name]
+}
+
+proc eco_violations {report nets} {
+    set names [lmap net $nets {unescaped $net}]
+    set count 0
+    set ours 0
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        } elseif {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+            foreach source [split [string trim $sources]] {
+                if {[regexp {^net:(.*)} $source -> net] && [unescaped $net] in $names} {
+                    incr ours
+                    break
+                }
+            }
+        }
+    }
+    close $file
+    return [list $count $ours]
+}
+
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
 set routes 0
-while 1 {
+set routed 0
+while {!$routed && $routes < 4} {
     incr routes
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -droute_end_iter 64 -verbose 1 -output_drc $reports/6_eco_drc.rpt
+        detailed_route -droute_end_iter 1 -verbose 1 -output_drc $reports/6_eco_drc.rpt
     } message]
     set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $routes >= 4} {
-        error $message
-    }
-    foreach {line pin} $pins {
-        set net [[$block findITerm $pin] getNet]
-        utl::warn FLW 932 "ECO: $pin has no access point, wire of [$net getName] destroyed"
-        lappend rerouted [$net getName]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    if {$failed} {
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {![string match *DRT-1231* $message] || ![llength $pins]} {
+            error $message
         }
+        foreach {line pin} $pins {
+            set net [[$block findITerm $pin] getNet]
+            utl::warn FLW 932 "ECO: $pin has no access point, wire of [$net getName] destroyed"
+            lappend rerouted [$net getName]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        continue
     }
+    lassign [eco_violations $reports/6_eco_drc.rpt $rerouted] violations eco_violations
+    utl::info FLW 937 "ECO: routing run $routes leaves $violations violations, $eco_violations on rerouted nets"
+    set routed [expr {!$eco_violations}]
+}
+if {!$routed} {
+    utl::error FLW 936 "ECO: detailed routing not clean on the rerouted nets after $routes runs"
 }
 
 foreach object $held {
@@ -539,6 +598,7 @@ puts $record "spare_cells_total [tcl::mathop::+ 0 {*}[dict values $used]]"
 puts $record "nets_rerouted [llength [lsort -unique $rerouted]]"
 puts $record "nets_removed [llength $removed]"
 puts $record "detailed_route_runs $routes"
+puts $record "violations_left $violations"
 puts $record "seconds [expr {[clock seconds] - $started}]"
 dict for {name inst} $mapped {
     puts $record [format "cell %s %s %s %.2f um from its pins" $name [$inst getName] [[$inst getMaster] getName] \
@@ -556,12 +616,6 @@ foreach name [lsort -unique $rerouted] {
 close $record
 
 # Routing left open
-set violations 0
-if {[file exists $reports/6_eco_drc.rpt]} {
-    set drc [open $reports/6_eco_drc.rpt]
-    set violations [regexp -all {violation type} [read $drc]]
-    close $drc
-}
 set open_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -569,7 +623,7 @@ foreach net [$block getNets] {
         lappend open_nets [$net getName]
     }
 }
-if {$violations || [llength $open_nets]} {
-    utl::error FLW 933 "ECO: $violations routing violations and [llength $open_nets] unrouted nets [lrange $open_nets 0 4]"
+if {[llength $open_nets]} {
+    utl::error FLW 933 "ECO: [llength $open_nets] unrouted nets, first [lindex $open_nets 0]"
 }
 utl::info FLW 934 "ECO: [llength [dict keys $mapped]] patch cells on spares, [llength [lsort -unique $rerouted]] nets rerouted, [expr {[clock seconds] - $started}] s"

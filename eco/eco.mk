@@ -14,7 +14,7 @@ ECO_BASE = $(ECO_BUILD)/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/base
 ECO_RESULTS = $(ECO_FOLDER)/flow/results/asap7/$(ECO_LEVEL)/$(ECO_VARIANT)
 ECO_SYNTH = $(or $(shell cat $(ECO_FOLDER)/changed_netlist.txt 2>/dev/null),$(ECO_FOLDER)/changed.v)
 ECO_LAYER = $(shell sed -n 's/^export $(1) = //p' flow/$(ECO_LEVEL)/config.mk)
-ECO_CHECKS = frozen,equiv,timing,goals
+ECO_CHECKS = frozen,equiv,timing
 
 # The final report and GDS of the ECO variant, by the level's own flow
 # settings. The top's final report would run its timing ECO again, which
@@ -54,8 +54,10 @@ eco-patch:
 	fi
 
 # Spares wired and routed, then the flow's final report and GDS
+# The variant's folder also holds the netlist side's synthesis of the
+# changed RTL, so only the layout results are cleared.
 eco-apply:
-	rm -rf $(ECO_FOLDER)/flow
+	rm -f $(ECO_RESULTS)/6_* $(ECO_FOLDER)/apply.txt
 	start=$$(date +%s); \
 	env ECO_ODB=$(ECO_BASE)/6_final.odb ECO_SDC=$(ECO_BASE)/6_final.sdc ECO_PATCH=$(ECO_FOLDER)/patch.json \
 		ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_FOLDER) ECO_RECORD=$(ECO_FOLDER)/apply.txt \

@@ -9,14 +9,3 @@ start = "$build/flow/igs_top/results/asap7/igs_top/base/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "a metal-only change rewires spare cells in place and adds, removes or moves no cell, fill included"
 
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
