@@ -132,6 +132,7 @@ and Python 3 with NumPy.
 | `make views-slice views-est` | partitions to GDS and their views for the top (`build/top-views/`) |
 | `make finish-top` | the top to GDS on the partition views |
 | `make flat-timing` | flat timing over both levels at SS and FF in both modes |
+| `make eco-tests ECO_BUILD=FOLDER` | every planted ECO case on the routed databases of that build: patch, spare wiring and routing to GDS, sign-off (`signoff/eco`), and for a partition its views and flat timing ("ECO patches on the routed layout" document) |
 | `make check-ir-sum` | the top's IR drop plus each partition's, per rail |
 | `make picture-top` | pictures of the placed and the routed top |
 | `tb/run_bench.sh` | the twelve bench runs in Verilator |
