@@ -134,6 +134,7 @@ and Python 3 with NumPy.
 | `make flat-timing` | flat timing over both levels at SS and FF in both modes |
 | `make spares-slice spares-est spares-top` | record of the spare cells and the decap of each final layout ("Floorplan" document, section "Spare cells"); `make spares-bad` shows it failing on spoiled copies of the slice |
 | `make spare-mix` | cells by logic function in each synthesized netlist, and the spare cluster in proportion |
+| `make eco-tests ECO_BUILD=FOLDER` | every planted ECO case on the routed databases of that build: patch, spare wiring and routing to GDS, sign-off (`signoff/eco`), and for a partition its views and flat timing ("ECO patches on the routed layout" document) |
 | `make check-ir-sum` | the top's IR drop plus each partition's, per rail |
 | `make picture-top` | pictures of the placed and the routed top |
 | `tb/run_bench.sh` | the twelve bench runs in Verilator |
