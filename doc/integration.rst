@@ -168,14 +168,16 @@ APB map
 -------
 
 The block decodes a 4 KB window on ``apb_addr[11:0]``, with 32-bit registers
-at word addresses. The control and status registers take 0x000 to 0x01C and
+at word addresses. The control and status registers take 0x000 to 0x020 and
 the pattern registers 0x100 to 0x17C. Every other address, and every address
 with ``apb_addr[1:0]`` other than 0, ends with ``apb_slverr``. The port has no
 byte strobes or protection bits, and a transfer has three wait states after
 an idle cycle (four right behind another). ID reads 0x16570208, which is a
 quick check of the connection. The registers, their fields and the error
 cases are in the "Interface" document, sections "APB transfer" and
-"Registers".
+"Registers". REVISION (0x020) reads the metal revision in bits [3:0], 0 in
+release 1.2, so that software can tell a die with a metal-only fix from the
+base design.
 
 Scan
 ----
@@ -272,6 +274,61 @@ Liberty at SS, TT and FF, the netlist with scan, SPEF per corner, SDC per mode
 coordinates). ``make check-handoff`` reads each of them back. The SRAM models are the platform's fakeram views,
 with one timing view for every corner, so every timing figure that depends on
 them, in the Liberty views as well, is an estimate.
+
+Metal-only fixes
+----------------
+
+From release 1.2 every level carries spare gates and decoupling cells, and
+the top has a metal revision register, so that a fix of a few gates can be
+made by changing metal only. The plan, the mix and the placement of the
+spares are in the "Floorplan" document, section "Spare cells".
+
+A spare cluster holds 12 LVT gates (inverter, buffer, NAND2, NOR2, AO22,
+AOI21, OAI21, XOR2) and two tie cells. Its TIELO drives every spare input,
+every spare output is open and its TIEHI stands by for a constant one.
+Spares are named ``spare_<cluster>_<function>_<n>`` and are under
+dont_touch, and none sits in a scan chain, on a clock net, in a macro halo
+or in the top's channels. There are no spare flip-flops, so a fix that needs
+a new register needs a new layout. The fill takes the kit's DECAP cells
+wherever they fit and plain fillers elsewhere.
+
+=========  ========  ===========  ============  =================  ============
+level      clusters  spare cells  spare area    farthest logic     decap area
+                                  (of logic)    cell from a spare
+=========  ========  ===========  ============  =================  ============
+slice      18        252          24.9 um^2     35.3 um            4,008 um^2
+                                  (0.93%)
+estimator  16        224          22.2 um^2     34.7 um            see record
+                                  (0.89%)
+=========  ========  ===========  ============  =================  ============
+
+The figures are from ``scripts/spare_report.tcl`` on the routed partitions
+of the build of commit 52dcd31 (record "Release 1.2"). The top's figures
+are in that record.
+
+Each bit of REVISION is driven by a TIELOx1 of its own,
+``u_regs/u_revision/g_bit[n].u_tie``, which synthesis and layout keep under
+that name. A metal fix sets bit n to 1 by moving the bit's net onto a spare
+TIEHI.
+
+A metal-only fix runs as a stage on the routed database of a build, which it
+leaves untouched. The change goes into a case folder like those of
+``tests/cases/eco_*`` (a patch against ``rtl/`` and the level's name), and
+
+::
+
+    make eco-case ECO_LEVEL=igs_slice ECO_CASE=NAME ECO_BUILD=BUILD
+
+synthesizes the changed RTL with the level's own settings, finds the
+registers whose next state changed, maps their cones onto the spare gates
+and ties (``eco/derive.sh``), wires the nearest free spares in place,
+reroutes the changed nets and writes the GDS and views as a variant of its
+own (``eco/apply.tcl``). It then runs ``signoff/eco/LEVEL.toml``, whose
+frozen check holds the base layers, placement, pins, pin order and outline
+of the build, and whose equivalence check proves the layout against the
+changed netlist. A change inside the slice gives one partition view for all
+four instances, and the top is then timed flat on it with its own layout
+unchanged. ``make eco-tests`` runs every planted case in ``tests/cases/``.
 
 Open items
 ----------

@@ -14,7 +14,9 @@ ECO_BASE = $(ECO_BUILD)/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/base
 ECO_RESULTS = $(ECO_FOLDER)/flow/results/asap7/$(ECO_LEVEL)/$(ECO_VARIANT)
 ECO_SYNTH = $(or $(shell cat $(ECO_FOLDER)/changed_netlist.txt 2>/dev/null),$(ECO_FOLDER)/changed.v)
 ECO_LAYER = $(shell sed -n 's/^export $(1) = //p' flow/$(ECO_LEVEL)/config.mk)
-ECO_CHECKS = frozen,equiv,timing
+ECO_CHECKS = frozen,equiv,timing,bench,gatesim
+# The level's design file, which the case's own replaces in its sign-off
+ECO_LEVEL_DESIGN = $(if $(filter igs_top,$(ECO_LEVEL)),design.json,designs/$(ECO_LEVEL).json)
 
 # The final report and GDS of the ECO variant, by the level's own flow
 # settings. The top's final report would run its timing ECO again, which
@@ -73,9 +75,14 @@ eco-apply:
 eco-views:
 	$(call partition_views,$(ECO_LEVEL),$(ECO_RESULTS),$(ECO_FOLDER)/views,$(ECO_CORES))
 
+# The bench and gate simulation run on the changed RTL and netlists, with
+# the runs and plusargs of the case's bench file, which show the change.
 eco-signoff:
+	python3 eco/case_design.py $(ECO_LEVEL_DESIGN) tests/cases/$(ECO_CASE) $(ECO_FOLDER)/rtl \
+		$(ECO_FOLDER)/design.json
 	signoff run signoff/eco/$(ECO_LEVEL).toml -D build=$(ECO_BUILD) -D results=$(ECO_RESULTS) \
-		-D synth=$(ECO_SYNTH) --out $(ECO_FOLDER)/signoff --only $(ECO_CHECKS) -j $(ECO_CORES)
+		-D synth=$(ECO_SYNTH) -D design=$(ECO_FOLDER)/design.json --out $(ECO_FOLDER)/signoff \
+		--only $(ECO_CHECKS) -j $(ECO_CORES)
 
 # The top timed flat on the changed partition, with its own base unchanged
 eco-flat:

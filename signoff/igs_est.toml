@@ -1,9 +1,10 @@
 include = "signoff/igs_est.limits.toml"
-design = "designs/igs_est.json"
+design = "$design"
 
 # Results of the build, which the ECO stage points at its own variant
 # (signoff/eco)
 [vars]
+design = "designs/igs_est.json"
 build = "build"
 results = "$build/flow/igs_est/results/asap7/igs_est/base"
 synth = "$results/1_2_yosys.v"

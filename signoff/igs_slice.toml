@@ -1,9 +1,10 @@
 include = "signoff/igs_slice.limits.toml"
-design = "designs/igs_slice.json"
+design = "$design"
 
 # Results of the build, which the ECO stage points at its own variant
 # (signoff/eco)
 [vars]
+design = "designs/igs_slice.json"
 build = "build"
 results = "$build/flow/igs_slice/results/asap7/igs_slice/base"
 synth = "$results/1_2_yosys.v"

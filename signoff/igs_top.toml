@@ -1,9 +1,10 @@
 include = "signoff/igs_top.limits.toml"
-design = "design.json"
+design = "$design"
 
 # The flow's results of the top; another run is judged with -D top=FOLDER,
 # and the ECO stage points them at its own variant (signoff/eco)
 [vars]
+design = "design.json"
 build = "build"
 top = "$build/flow/igs_top"
 results = "$top/results/asap7/igs_top/base"
