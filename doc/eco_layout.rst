@@ -65,8 +65,10 @@ pins changed loses its wire, is routed again by the global router and then by
 the detailed router with four threads.
 
 The detailed router finds 168 spacing violations on M1 and M2 in the spare
-slice as it stands, each between a clock net and a supply rail, and no pass
-removes them. When it went on past its second pass, it stopped in the third
+slice as it stands, each between a clock net and a supply rail or a signal
+net, and no pass removes them. The clock nets carry the tree's non-default
+rule of double spacing, which sign-off's routing check does not hold them to
+(it notes that it uses the LEF's spacing). When it went on past its second pass, it stopped in the third
 with DRT-1231 (a pin without access point) on a scan pin of a net that no
 edit had touched, in both slices that we tried. Each run of the detailed
 router therefore stops after two passes. The runs repeat while a violation
@@ -128,3 +130,73 @@ setting              meaning
 target fails at the end if any failed. ``make eco-case ECO_LEVEL=... ECO_CASE=...``
 runs one case, and each step can also run on its own. A case folder that
 holds a ``patch.json`` and no planted change keeps its patch.
+
+Results on the spare slice
+--------------------------
+
+Both runs started from one copy of the routed slice of the spare cell
+branch (``6_final.odb`` with 18 clusters, 216 logic spares and 36 spare tie
+cells), taken into ``build/spares-snap``. Flat timing took the top and the
+estimator of the release 1.1 build (top run 18, estimator run 11). The first
+run used a patch written by hand, three gates (INVx1, NAND2x1 and AOI21x1
+with a constant one) in front of ``in_flush_q``. The second ran the planted
+change ``eco_slice`` through ``make eco-tests``. Every step ran with four
+threads on a shared machine.
+
+====================  ====================================  ====================================
+figure                hand patch                            ``eco_slice``
+====================  ====================================  ====================================
+spare cells used      INVx1, NAND2x1, AOI21x1, TIEHIx1      2 NAND2x1, AOI21x1, NOR2x1, INVx1
+patch cell to pins    12.1 to 14.7 um                       1.0 to 27.9 um
+nets rerouted         8 by the script, 41 by sign-off       12 by the script, 45 by sign-off
+router runs           1 (168 violations left, none on a     1 (168 violations left, none on a
+                      rerouted net)                         rerouted net)
+time to database      1,126 s                               1,132 s
+time to GDS           1,226 s                               1,240 s
+frozen                7 of 7 pass                           7 of 7 pass
+equiv                 6 of 6 pass                           6 of 6 pass
+slack                 pass, setup +9.2 ps at SS, hold       pass, setup +9.0 ps at SS, hold
+                      +8.6 ps at FF                         +8.6 ps at FF
+electrical            fails ``port_buffers`` at             13 of 13 pass
+                      ``in_flush``
+flat timing           passes at SS and FF, both modes,      passes at SS and FF, both modes,
+                      setup +12.5 ps, hold +7.8 ps at FF    setup +12.3 ps, hold +7.8 ps at FF
+layout checks         not run                               placement, grid, structure, routing,
+                                                            DRC and LVS pass
+====================  ====================================  ====================================
+
+Sign-off's folders are ``build/eco/hand_slice/signoff``,
+``build/eco/eco_slice/signoff`` and, for the layout checks of ``eco_slice``
+(``--only placement,grid,routing,antenna,drc,lvs,structure``, antenna N/A in
+ASAP7), ``build/eco/eco_slice/signoff-layout``.
+
+Sign-off counts more rerouted nets than the script, since the detailed
+router also moves wires of neighboring nets. The hand patch wired
+the port ``in_flush`` straight to a spare gate, which sign-off's electrical
+check rejected. Since that run, a port source takes the output of the port's
+input buffer, and ``eco_slice``, which reads four bits of ``rd_bin`` and
+``rd_en``, passes. The case took 30 minutes in all: 2 for the netlist side, 19 for
+``eco/apply.tcl`` (nearly all in the detailed router), 2 for the final report
+and GDS, 2 for sign-off, 3 for the views and 2 for flat timing.
+
+The script was seen to fail on bad input. On the release 1.1 slice, which has
+no spare cells, the hand patch stops it with three masters that have no free
+spare and a constant without a spare tie cell. A patch with a missing port,
+pin, instance and master, a pin list that does not match its master, an
+output as a ``connect`` pin and a constant of 2 gives one line for each of
+its eight faults. Neither run writes a database. The ``ties`` path was run
+without routing on the spare slice, with two spare TIELO cells named as tie
+instances that turn into TIEHI. Each net went to the nearest spare TIEHI.
+
+Limits
+------
+
+* No top-level case has run, because no routed top with spare cells exists
+  yet. The top's final report hook and the ``ties`` entries of the metal
+  revision are therefore untested on a routed top.
+* The detailed router is most of the run time, because each run passes over
+  the whole slice twice, however small the patch.
+* The 168 violations that the router finds in the unchanged slice are taken
+  as they are, and only violations on rerouted nets stop the script.
+* A spare tie cell that serves a constant or a moved tie may be shared by
+  several loads, however far apart.

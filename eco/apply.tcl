@@ -508,8 +508,8 @@ dict for {name flag} $changed {
 global_route -end_incremental
 
 # Detailed routing
-# The router finds 168 spacing violations between clock nets and the supply
-# rails of the routed slice as it stands, which no pass removes, and its
+# The router finds 168 spacing violations of the clock nets' double-spacing
+# rule in the routed slice as it stands, which no pass removes, and its
 # third pass then stopped with DRT-1231 (a scan pin without access point) on
 # a net that no edit touched. Each run therefore stops after two passes, and
 # runs repeat while a violation touches a rerouted net. A net named by
