@@ -193,8 +193,8 @@ foreach entry [dict get $patch ties] {
     if {[[$inst getMaster] getName] ne [dict get $entry old]} {
         lappend problems "ties: $name is [[$inst getMaster] getName], not [dict get $entry old]"
     }
-    if {![dict exists $spare_ties [dict get $entry new]]} {
-        lappend problems "ties: no spare [dict get $entry new]"
+    if {![regexp {^TIE(HI|LO)} [dict get $entry new] -> kind] || ![llength [dict keys $spare_ties TIE${kind}*]]} {
+        lappend problems "ties: no spare tie cell of the kind of [dict get $entry new]"
     }
 }
 if {[llength $problems]} {
@@ -471,8 +471,17 @@ foreach entry [dict get $patch ties] {
     set net [$output getNet]
     set loads [expr {$net eq "NULL" ? {} : [lsearch -all -inline -not -exact [$net getITerms] $output]}]
     set target [expr {[llength $loads] ? [centroid [lmap load $loads {inst_center [$load getInst]}]] : [inst_center $inst]}]
-    lassign [nearest [dict get $spare_ties [dict get $entry new]] $target] gap spare
-    dict set used_ties [$spare getName] [dict get $entry new]
+    # The spare's flavor may differ from the RTL's tie cell, which the
+    # equivalence check allows, since only the value counts.
+    regexp {^TIE(HI|LO)} [dict get $entry new] -> kind
+    set candidates {}
+    dict for {master insts} $spare_ties {
+        if {[string match TIE${kind}* $master]} {
+            lappend candidates {*}$insts
+        }
+    }
+    lassign [nearest $candidates $target] gap spare
+    dict set used_ties [$spare getName] [[$spare getMaster] getName]
     set spare_output [output_iterm $spare]
     if {[$spare_output getNet] eq "NULL" && $net ne "NULL"} {
         attach $output NULL
