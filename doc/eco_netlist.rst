@@ -96,7 +96,7 @@ eco_top     ``u_input/index_error``    28: 10 XOR2x1, 8 NOR2x1, 5 NAND2x1,      
 Synthesis takes 51 s of the slice run and 37 s of the top run. In each case the proof covered every
 compare point of the level (3,541 in the slice, 6,143 in the top).
 
-The benches were run both ways with ``tests/extra/run.sh igs_slice`` and
+The benches were run both ways with ``tb/run_partition_bench.sh igs_slice`` and
 ``tb/run_bench.sh``, with ``BENCH_RTL`` set to the changed copy of ``rtl/``.
 The slice bench's workload run replays the top-level workload, which requests
 no bin above 479, so it passes in all four runs.

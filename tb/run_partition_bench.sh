@@ -1,30 +1,33 @@
 #!/bin/bash
 # Build a partition's own testbench with Verilator and run its runs.
-# Usage: tests/extra/run.sh LEVEL [run ...]   (LEVEL igs_slice or igs_est;
+# Usage: tb/run_partition_bench.sh LEVEL [run ...]   (LEVEL igs_slice or igs_est;
 # default runs: the plusargs of designs/LEVEL.json, one run a line)
 # BENCH_RTL replaces the design sources and BENCH_ARGS adds plusargs to every run.
 set -u -o pipefail
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
+root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 
 level=${1:-}
 config=designs/$level.json
 if [ -z "$level" ] || [ ! -f "$config" ]; then
-    echo "usage: tests/extra/run.sh igs_slice|igs_est [run ...]" >&2
+    echo "usage: tb/run_partition_bench.sh igs_slice|igs_est [run ...]" >&2
     exit 2
 fi
 shift
 
 build=build/bench_$level
-top=$(jq -r .bench.top "$config")
-bench_files=$(jq -r '.bench.files[]' "$config")
-sources=${BENCH_RTL:-$(jq -r '.files[]' "$config")}
+field() {
+    python3 -c 'import json, sys; print(*eval(sys.argv[2], {"d": json.load(open(sys.argv[1]))}), sep="\n")' "$config" "$1"
+}
+top=$(field '[d["bench"]["top"]]')
+bench_files=$(field 'd["bench"]["files"]')
+sources=${BENCH_RTL:-$(field 'd["files"]')}
 extra_args=${BENCH_ARGS:-}
 if [ $# -gt 0 ]; then
     runs=("$@")
 else
-    mapfile -t runs < <(jq -r '.bench.plusargs[]' "$config")
+    mapfile -t runs < <(field 'd["bench"]["plusargs"]')
 fi
 
 mkdir -p "$build"
