@@ -298,7 +298,7 @@ level      clusters  spare cells  spare area    farthest logic     decap area
 =========  ========  ===========  ============  =================  ============
 slice      18        252          24.9 um^2     35.3 um            4,008 um^2
                                   (0.93%)
-estimator  16        224          22.2 um^2     34.7 um            see record
+estimator  16        224          22.2 um^2     34.7 um            5,258 um^2
                                   (0.89%)
 =========  ========  ===========  ============  =================  ============
 
