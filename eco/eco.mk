@@ -14,7 +14,7 @@ ECO_BASE = $(ECO_BUILD)/flow/$(ECO_LEVEL)/results/asap7/$(ECO_LEVEL)/base
 ECO_RESULTS = $(ECO_FOLDER)/flow/results/asap7/$(ECO_LEVEL)/$(ECO_VARIANT)
 ECO_SYNTH = $(or $(shell cat $(ECO_FOLDER)/changed_netlist.txt 2>/dev/null),$(ECO_FOLDER)/changed.v)
 ECO_LAYER = $(shell sed -n 's/^export $(1) = //p' flow/$(ECO_LEVEL)/config.mk)
-ECO_CHECKS = frozen,equiv,timing,bench,gatesim
+ECO_CHECKS = frozen,equiv,timing,bench,gatesim,routing,drc,lvs
 # The level's design file, which the case's own replaces in its sign-off
 ECO_LEVEL_DESIGN = $(if $(filter igs_top,$(ECO_LEVEL)),design.json,designs/$(ECO_LEVEL).json)
 
