@@ -395,7 +395,7 @@ proc drop_if_unloaded {net} {
 }
 
 set used_ties [dict create]
-proc tie_net {kind target} {
+proc nearest_tie {kind target} {
     global spare_ties used_ties
     set candidates {}
     dict for {master insts} $spare_ties {
@@ -405,7 +405,11 @@ proc tie_net {kind target} {
     }
     lassign [nearest $candidates $target] gap inst
     dict set used_ties [$inst getName] [[$inst getMaster] getName]
-    return [output_net [output_iterm $inst]]
+    return $inst
+}
+
+proc tie_net {kind target} {
+    return [output_net [output_iterm [nearest_tie $kind $target]]]
 }
 
 proc source_net {source target} {
@@ -474,14 +478,7 @@ foreach entry [dict get $patch ties] {
     # The spare's flavor may differ from the RTL's tie cell, which the
     # equivalence check allows, since only the value counts.
     regexp {^TIE(HI|LO)} [dict get $entry new] -> kind
-    set candidates {}
-    dict for {master insts} $spare_ties {
-        if {[string match TIE${kind}* $master]} {
-            lappend candidates {*}$insts
-        }
-    }
-    lassign [nearest $candidates $target] gap spare
-    dict set used_ties [$spare getName] [[$spare getMaster] getName]
+    set spare [nearest_tie $kind $target]
     set spare_output [output_iterm $spare]
     if {[$spare_output getNet] eq "NULL" && $net ne "NULL"} {
         attach $output NULL

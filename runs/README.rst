@@ -43,6 +43,8 @@ run  level      stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      a
 15   igs_slice  final         +8.0      0         +2.4      0         0        2,672       53.34%  20,914
 16   igs_slice  final         +9.2      0         +8.6      0         0        2,677       53.40%  20,992
 12   igs_est    final         +32.0     0         +9.0      0         0        2,481       52.06%  18,705
+17   igs_slice  final         +8.7      0         +8.7      0         0        2,694       53.56%  21,212
+13   igs_est    final         +24.4     0         +7.0      0         0        2,482       52.07%  18,691
 ===  =========  ============  ========  ========  ========  ========  =======  ==========  ======  ======
 
 From run 9 the partitions run at ``NUM_CORES=7``, and final setup and hold
@@ -65,6 +67,10 @@ views. Slice run 15's hold at SS, which this table does not show, is
 spare cells to release 1.1 from placement on, at ``NUM_CORES=4`` (record
 "Spare cells"). Their area, utilization and cell count leave the spares out,
 and their slack comes from ``signoff run --only`` with the timing checks.
+Slice run 17 and estimator run 13 are the candidate build of release 1.2 at
+commit 52dcd31, with the spares, REVISION and the slice's input pins timed
+early for hold in the flow, at ``NUM_CORES=7`` (record "Release 1.2
+candidate build").
 
 The top's runs 1 to 6 are in the record of its placement. From run 7 on:
 
@@ -95,12 +101,14 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 17   igs_top  final         +15.3     0         +6.3      0         pass     4,800       39,452
 18   igs_top  final         +15.7     0         +5.3      0         pass     4,743       39,217
 19   igs_top  placement     -6.4      -51.9     not run   not run   0        4,165       34,836
+20   igs_top  final         +15.9     0         +9.0      0         -        -           -
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
 hold; the final rows are from the top's ``signoff run`` (hold at FF) and DRC
 from the kit's deck there. Area and cells are the top's own standard cells
-without taps.
+without taps. Run 20's final row is the flow's own report after its timing
+ECO, because its sign-off had not ended when it was written.
 
 Records:
 
@@ -166,6 +174,11 @@ Records:
   slice run 16 and estimator run 12 to GDS with their timing sign-off, top
   run 19 through placement, the spare record of each level and its failure
   on four spoiled copies of the slice
+* Release 1.2 candidate build: ``make all`` at commit 52dcd31 from a fresh
+  clone (slice run 17, estimator run 13, top run 20), both partitions
+  signed off, the estimator's sinks 0.5 ps outside the project's 25 ps
+  rule, and the first ECO tests on its databases
+  (``release_1.2_candidate.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)

@@ -83,6 +83,26 @@ Release 1.0 (record "Release 1.0", slice run 13, estimator run 10, top run
 skew 76.8 ps across at SS; insertion 501.9 ps; IR sum 1.70% VDD and 1.80%
 VSS.
 
+### Release 1.2, in progress
+
+Release 1.2 makes the block ready for metal-only fixes. Every level carries
+clusters of spare gates (about 1% of its logic area, "Floorplan" document,
+section "Spare cells"), the fill takes the kit's decap cells, REVISION
+(0x020) reads the metal revision from four tie cells, and `make eco-case`
+and `make eco-tests` run a metal-only fix on the routed database of a build
+("Integration notes", section "Metal-only fixes"). The slice's constraints
+give its input pins hold margin by design.
+
+Its first full build, of commit `52dcd31` (record "Release 1.2 candidate
+build", slice run 17, estimator run 13, top run 20), signs off both
+partitions (SIGNOFF PASS). The slice's hold at SS went from +0.05 ps to
++12.9 ps. The estimator misses the project's rule that every sink lies
+within 25 ps of its mean by 0.5 ps (-25.5 ps), which needs another run of
+its tree. The top's sign-off and the ECO tests on that build's databases
+were still running when the record was written, and no release run was
+made, so release 1.2 is not signed off and the figures above stay those of
+release 1.1.
+
 ## What is closed and what is open
 
 **Release 1.1 signs off.** In its release build every level gives SIGNOFF
