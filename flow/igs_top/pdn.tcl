@@ -3,7 +3,21 @@
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+
+# The revision's tie cells are under dont_touch from before the floorplan,
+# and OpenDB connects no pin of such a cell, so they are released for the
+# supply connection. In top run 20 their supply pins stayed open.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+    }
+}
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
