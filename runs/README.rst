@@ -101,14 +101,14 @@ run  level    stage         WNS (ps)  TNS (ps)  hold      overflow  DRC      are
 17   igs_top  final         +15.3     0         +6.3      0         pass     4,800       39,452
 18   igs_top  final         +15.7     0         +5.3      0         pass     4,743       39,217
 19   igs_top  placement     -6.4      -51.9     not run   not run   0        4,165       34,836
-20   igs_top  final         +15.9     0         +9.0      0         -        -           -
+20   igs_top  final         +15.9     0         +9.3      0         pass     4,819       39,649
 ===  =======  ============  ========  ========  ========  ========  =======  ==========  ======
 
 Top slack before the final rows is the flow's own, with the fast corner for
 hold; the final rows are from the top's ``signoff run`` (hold at FF) and DRC
 from the kit's deck there. Area and cells are the top's own standard cells
-without taps. Run 20's final row is the flow's own report after its timing
-ECO, because its sign-off had not ended when it was written.
+without taps. Run 20's sign-off failed its grid, IR and
+record checks (record "Release 1.2 candidate build").
 
 Records:
 

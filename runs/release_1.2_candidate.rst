@@ -113,7 +113,42 @@ The top's flow took from 19:25 to 21:54 on the new views. Its timing ECO
 found setup at -2.5 ps on the routed database and moved 300 cells to SLVT
 (6.9% SLVT in all), for +15.9 ps of setup and +9.0 ps of hold in the flow's
 own report. The driver ``place14967`` went to SLVT for its slew (293.6 ps,
-then 248.6 ps). The top's sign-off started at about 21:55.
+then 248.6 ps). The top's floorplan hook logged ``Revision: 4 cells under
+dont_touch`` and its placement 32 spare clusters in the spine.
+
+The top's sign-off in ``make all`` failed::
+
+    SIGNOFF FAIL igs_top (not signed off): 27 passed; failed: grid, ir, record; not applicable: frozen, antenna, rebuilt, faults
+    grid/pins: 8 supply pins are on no net of their kind (global_connect ties cells that were added late): u_regs/u_revision/g_bit[0].u_tie/VDD, u_regs/u_revision/g_bit[0].u_tie/VSS, ...
+    ir/run: the current of u_regs/u_revision/g_bit[0].u_tie, ... cannot be counted, since their supply pins are on no supply net
+    record/cell_area_um2: 4860.8, recorded as 4743 (within 94.9)
+
+The floorplan hook puts the four revision tie cells under dont_touch before
+``repair_tie_fanout``, and ``global_connect`` passes over cells under
+dont_touch, so their supply pins stayed open. On the routed database,
+``global_connect`` left them open while the cells were under dont_touch and
+connected them once released. The top's grid script now releases them for
+the supply connection and holds them again (commit 2bb4a10), which was not
+yet run in a flow. The record item compares with release 1.1's figures in
+``runs/signoff.csv``, which a release run's ``--record`` writes anew. Every
+other check passed: setup +15.9 ps at SS, hold +9.3 ps at FF and +31.5 ps
+at SS, 103.47 mW at TT on the workload (goal 112 mW), DRC, LVS, gate
+simulation, mutants and coverage. Because the top's IR check did not run,
+``make check-ir-sum`` failed too.
+
+The project's checks of the top pass::
+
+    check_top igs_top: 0 checks failed
+    PASS hold_buffers igs_top: 3380 hold buffers, 246.4 of 4818.8 um2 (5.11%), limit under 10%
+    PASS slvt igs_top: 2744 of 39649 cells SLVT (6.9%), limit 32%
+    PASS spares: igs_top: 32 clusters, 448 spares, 0.87% of the logic area, 0 faults
+
+Flat timing over both levels (``make flat-timing``) passes at SS and FF in
+both modes: setup +12.0 ps (func) and +48.7 ps (shift), hold +8.6 ps at FF
+and +12.9 ps at SS, insertion 490.3 ps at SS and 312.3 ps at FF, skew
+53.4 ps across the design at SS. Against the clock budget, the estimator's
+clock pin is +13.3 ps, the slices' -0.9, +5.8, -0.8 and +5.8 ps, and the
+top's registers -5.8 ps, all within 25 ps.
 
 ECO tests
 ---------
@@ -140,5 +175,19 @@ s, and proved the result at all 6,143 compare points.
 What was not run
 ----------------
 
-See the section "Results at the end of the session" below for what had
-finished when this record was written.
+When this record was written, the scan shift through all 13 chains, the
+four-state check and the hand-off views of ``make all`` were still running,
+and the stage's ``eco/apply.tcl`` had routed neither case to the end: on
+the top its first two-pass routing run over the whole top had not ended
+after 30 minutes, and on the slice every run left the one violation above.
+The changed benches (``+eco_slice``, ``+eco_top``, ``+revision=1``) were
+run on the changed RTL only. No ECO case has a sign-off result on this
+build, and ``eco_top`` was not started. No ``signoff run --release`` was
+made. Release 1.2 therefore stays open, with its next steps:
+
+* the estimator's tree, to bring the ``u_power`` leaf within 25 ps of the
+  mean,
+* a top run with the revision ties on the supply,
+* the ECO tests on the rebuilt databases, with the stage's routing given
+  time to end,
+* the release build and its ``--release`` runs.

@@ -95,13 +95,16 @@ give its input pins hold margin by design.
 
 Its first full build, of commit `52dcd31` (record "Release 1.2 candidate
 build", slice run 17, estimator run 13, top run 20), signs off both
-partitions (SIGNOFF PASS). The slice's hold at SS went from +0.05 ps to
-+12.9 ps. The estimator misses the project's rule that every sink lies
-within 25 ps of its mean by 0.5 ps (-25.5 ps), which needs another run of
-its tree. The top's sign-off and the ECO tests on that build's databases
-were still running when the record was written, and no release run was
-made, so release 1.2 is not signed off and the figures above stay those of
-release 1.1.
+partitions (SIGNOFF PASS), and flat timing passes at SS and FF in both
+modes. The slice's hold at SS went from +0.05 ps to +12.9 ps. Three items
+stand open. The top's sign-off failed its grid and IR checks because the
+four revision tie cells, held under dont_touch, were left off the supply
+(the top's grid script now connects them, not yet run in a flow). The
+estimator misses the project's rule that every sink lies within 25 ps of
+its mean by 0.5 ps (-25.5 ps), which needs another run of its tree. The ECO
+tests on that build's databases had not routed to the end. No release run
+was made, so release 1.2 is not signed off and the figures above stay those
+of release 1.1.
 
 ## What is closed and what is open
 
