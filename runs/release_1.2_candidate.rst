@@ -172,6 +172,44 @@ sign-off.
 register and one changed tie, ``u_regs/u_revision/g_bit[0].u_tie``, in 119
 s, and proved the result at all 6,143 compare points.
 
+Slice mutants
+-------------
+
+The slice still kills 14 of its 20 control mutants, exactly the bar, and 28
+of 30 in all. No new test was added, because none of the eight survivors
+changes a value at a port in any cycle that the "Interface" document
+defines, for any input that it allows. Each was worked through
+``igs_slice.v``, ``igs_slice_lane.v`` and ``igs_accum.v``, and a scratch
+lockstep bench (not committed) ran each mutant beside the design for 100
+runs (seeds 1 to 25) with no difference in a defined cycle. That is
+evidence, not a proof.
+
+* 3 (``igs_clock_gate.v:9``, test enable of lane 1's ``u_gate_early_sum``
+  at 1). ``early_sum`` loads on every edge, but ``read_sum`` takes it only
+  on the edge after a close at distance 4 or 5, which loads it in the design
+  as well.
+* 23 and 96 (``igs_slice_lane.v:50``, lane 1's ``u_gate_partial`` enable at
+  1 or with ``in_valid`` held at 1). The product registers take the
+  first-stage terms only on the edge after a cycle with ``in_valid``, which
+  loads them in the design as well.
+* 98 (``igs_accum.v:180``, lane 0's write enable kept for one cycle after
+  clearing). The second zero write lands on a word that is still zero. Only
+  a request sampled one edge before clearing ends shows it, which the
+  interface forbids.
+* 99 (``igs_accum.v:193``, ``ev_valid`` held at 1 in lane 1's
+  ``load_early_sum``). As for mutant 3, the one use of ``early_sum`` follows
+  a load that the design makes too.
+* 100 (``igs_slice_lane.v:171``, ``product_last`` held at 1 in lane 0's
+  ``u_gate_closed`` enable). ``write_data`` takes the increment only on the
+  edge after the close's own load, which gives the same value.
+* 102 (``igs_accum.v:88``, ``ev_valid`` held at 1 in lane 0's
+  ``need_read``). The extra reads are never used. The only visible effect is
+  the word that ``rd_data`` loads during reset, which the interface leaves
+  undefined.
+* 108 (``igs_accum.v:209``, ``read_sum`` also loaded for a close at
+  distance 1). Such a close never uses ``read_sum``, and ``old_sum`` takes
+  it only right after that close's own load.
+
 What was not run
 ----------------
 
