@@ -213,9 +213,13 @@ evidence, not a proof.
 What was not run
 ----------------
 
-When this record was written, the scan shift through all 13 chains, the
-four-state check and the hand-off views of ``make all`` were still running,
-and the stage's ``eco/apply.tcl`` had routed neither case to the end: on
+``make signoff`` ended with the scan shift through all 13 chains
+(``SCAN PASS: 5856 bits over 13 chains``) and the four-state check
+(``FOURSTATE PASS: 1091 samples known``) passing, and with
+``check-partitions`` (the estimator's clock tree rule) and
+``check-ir-sum`` (the top's IR check) failed. When this record was written,
+the hand-off views of ``make all`` were still being written, and the
+stage's ``eco/apply.tcl`` had routed neither case to the end: on
 the top its first two-pass routing run over the whole top had not ended
 after 30 minutes, and on the slice every run left the one violation above.
 The changed benches (``+eco_slice``, ``+eco_top``, ``+revision=1``) were
