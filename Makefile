@@ -3,6 +3,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 7
 SIGNOFF_JOBS ?= $(NUM_CORES)
+# Extra flags of every sign-off run, such as --record after a change that
+# moves the recorded figures
+SIGNOFF_FLAGS ?=
 TOP_VIEWS = build/top-views
 SHELL := /bin/bash
 
@@ -202,10 +205,10 @@ check-partitions: check-slice check-est
 # Sign-off of each partition, in the folder where the top's levels check
 # looks for it
 signoff-slice: $(igs_slice_RESULTS)/6_final.gds
-	signoff run signoff/igs_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/igs_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-est: $(igs_est_RESULTS)/6_final.gds
-	signoff run signoff/igs_est.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/igs_est.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 pictures: build/flow/igs_slice/place.png build/flow/igs_est/place.png \
 	build/flow/igs_slice/route.png build/flow/igs_est/route.png \

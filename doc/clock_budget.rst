@@ -65,6 +65,16 @@ to, say, 240 to 285 ps with a mean of 262 ps. Its pin budget is then
 470 - 262 = 208 ps, and the top must deliver the clock to each slice pin at
 183 to 233 ps.
 
+The partition flows hold the first rule with their tree script
+(``flow/scripts/cts_post.tcl``). In the estimator, a leaf net that clocks
+flip-flops only and whose earliest flip-flop comes more than 15 ps ahead of
+the flip-flops' mean at placement (``IGS_LEAF_EARLY``) gets a copy of its
+driver ahead of its loads, placed among them, and keeps it only where that
+brings the leaf closer to the mean without taking its latest flip-flop more
+than 15 ps after it. The step came in with release 1.2: the spare cells moved
+the estimator's placement, and in its candidate build one ``u_power`` leaf
+came 25.5 ps ahead of the mean on the routed layout.
+
 Budgets
 -------
 

@@ -93,7 +93,7 @@ ci:
 # build/signoff, so the partitions are signed off first.
 .PHONY: signoff-top check-top flat-timing scan-shift check-ir-sum
 signoff-top: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/igs_top.toml -j $(TOP_SIGNOFF_JOBS)
+	signoff run signoff/igs_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Project checks of the routed top, one line each
 build/check/igs_top_final.log: $(TOP_RESULTS)/6_final.gds scripts/check_top.tcl \

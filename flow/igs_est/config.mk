@@ -68,6 +68,11 @@ export IGS_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
+# A leaf whose earliest flip-flop comes more than this many ps ahead of the
+# flip-flops' mean at placement gets a copy of its driver (clock latency
+# budget document, section "Method"). In the release 1.2 candidate build one
+# u_power leaf was 25.5 ps early on the routed layout.
+export IGS_LEAF_EARLY = 15
 # Hold is repaired at both corners to 15 ps, since flat timing at the top
 # reads hold inside a partition a few ps worse than the partition run does.
 export HOLD_SLACK_MARGIN = 15

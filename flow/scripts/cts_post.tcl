@@ -269,6 +269,125 @@ proc igs_clock_summary {label} {
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
         [join [lmap time $sram_times {format %.1f $time}] /]]
 }
+# Early leaves
+# A leaf net, which clocks flip-flops only, whose earliest flip-flop arrives
+# more than IGS_LEAF_EARLY ps ahead of the flip-flops' mean gets a copy of
+# its driver ahead of its loads, placed among them, where that brings the
+# leaf's arrivals closer to the mean and keeps its latest within the same
+# distance after it. In the release 1.2 candidate build the estimator's
+# spare cells moved its placement, and one u_power leaf came 25.5 ps ahead of
+# the mean on the routed layout, against the 25 ps that each sink may lie
+# from it (clock latency budget document, section "Method").
+proc igs_register_times {} {
+    set by_iterm [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set time [igs_arrival $pin]
+        if {$time ne ""} {
+            dict set by_iterm [sta::sta_to_db_pin $pin] $time
+        }
+    }
+    return $by_iterm
+}
+proc igs_leaf_times {net by_iterm} {
+    set times {}
+    foreach iterm [$net getITerms] {
+        if {[dict exists $by_iterm $iterm]} {
+            lappend times [dict get $by_iterm $iterm]
+        }
+    }
+    return $times
+}
+if {[info exists ::env(IGS_LEAF_EARLY)]} {
+    set limit $::env(IGS_LEAF_EARLY)
+    set flop_times [igs_flop_arrivals]
+    set flop_mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+    set early {}
+    set register_times [igs_register_times]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf 1
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[string match clkload* [$inst getName]]} continue
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![string match {*DF*} [$master getName]]} {
+                set leaf 0
+                break
+            }
+            incr flops
+        }
+        if {!$leaf || !$flops} continue
+        set times [igs_leaf_times $net $register_times]
+        if {[llength $times] && $flop_mean - [tcl::mathfunc::min {*}$times] > $limit} {
+            lappend early $net
+        }
+    }
+    set added 0
+    foreach net $early {
+        set times [igs_leaf_times $net [igs_register_times]]
+        set before_min [tcl::mathfunc::min {*}$times]
+        set before_max [tcl::mathfunc::max {*}$times]
+        set driver_inst [[$net getFirstOutput] getInst]
+        set master [$driver_inst getMaster]
+        if {![string match BUF* [$master getName]]} {
+            set master [$db findMaster BUFx4_ASAP7_75t_L]
+        }
+        # Loads to a new net behind the copy, placed at their middle
+        set loads {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            lappend loads $iterm
+            lassign [$iterm getAvgXY] placed x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set middle_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set middle_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        set leaf_net [odb::dbNet_create $block "leaf_delay_net_$added"]
+        $leaf_net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $master "leaf_delay_buffer_$added"]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf_net
+        $buffer setLocation [expr {$middle_x - [$master getWidth] / 2}] $middle_y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set times [igs_leaf_times $leaf_net [igs_register_times]]
+        set after_min [tcl::mathfunc::min {*}$times]
+        set after_max [tcl::mathfunc::max {*}$times]
+        if {abs($after_min - $flop_mean) < abs($before_min - $flop_mean) && $after_max - $flop_mean <= $limit} {
+            utl::info FLW 741 [format "Clock tree: %s and %d loads behind %s, %.1f to %.1f ps before, %.1f to %.1f ps after, against a mean of %.1f ps" \
+                [$net getName] [llength $loads] [$master getName] $before_min $before_max $after_min $after_max $flop_mean]
+            incr added
+        } else {
+            # No closer: the loads go back
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm Y] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $leaf_net
+            estimate_parasitics -placement
+            utl::info FLW 742 [format "Clock tree: %s left as it was, %.1f ps before, %.1f ps with a copy of its driver, against a mean of %.1f ps" \
+                [$net getName] $before_min $after_min $flop_mean]
+        }
+    }
+    utl::info FLW 743 "Clock tree: [llength $early] leaves more than $limit ps early, $added given a buffer"
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
 igs_clock_summary built
 
 # Setup and hold repair
