@@ -70,19 +70,16 @@ net, and no pass removes them. The clock nets carry the tree's non-default
 rule of double spacing, which sign-off's routing check does not hold them to
 (it notes that it uses the LEF's spacing). When it went on past its second pass, it stopped in the third
 with DRT-1231 (a pin without access point) on a scan pin of a net that no
-edit had touched, in both slices that were tried. Each run of the detailed
+edit had touched, in both slices that we tried. Each run of the detailed
 router therefore stops after two passes. The runs repeat while a violation
 touches a rerouted net, up to three. A violation beside a clock net under
 its double-spacing rule counts with the standing ones, and each run reads a
-fresh report. Before the next run, every net in a violation on a rerouted
-net loses its wire and is counted with the rerouted nets, since the same
-wires would give the same violation again; supply nets keep theirs. A net
-named by DRT-1231 loses its wire as well, and the router runs again. What the three runs leave on the rerouted nets is recorded
+fresh report. A net named by DRT-1231 loses its wire as well, and the router
+runs again. What the three runs leave on the rerouted nets is recorded
 (``violations_on_rerouted_nets``) and left to sign-off's routing and DRC
 checks, which the stage's sign-off runs. In the candidate build of release
-1.2, before the nets in a violation lost their wires between runs, one cut
-spacing violation on V3 beside the rerouted reset net of the slice stayed
-after every run (record "Release 1.2 candidate build").
+1.2, one cut spacing violation on V3 beside the rerouted reset net of the
+slice stayed after every run (record "Release 1.2 candidate build").
 
 The script writes ``6_1_fill.odb`` and ``6_1_fill.sdc`` into
 ``build/eco/CASE/flow/results/asap7/LEVEL/eco_CASE/``, and ``make`` then runs

@@ -518,8 +518,7 @@ global_route -end_incremental
 # rule in the routed slice as it stands, which no pass removes, and its
 # third pass then stopped with DRT-1231 (a scan pin without access point) on
 # a net that no edit touched. Each run therefore stops after two passes, and
-# runs repeat while a violation touches a rerouted net, each after the
-# wires of the nets in those violations are destroyed. A net named by
+# runs repeat while a violation touches a rerouted net. A net named by
 # DRT-1231 loses its wire as well, and the router runs again.
 proc unescaped {name} {
     return [string map {\\ ""} $name]
@@ -539,13 +538,10 @@ proc ndr_net {name} {
     return 0
 }
 
-# Violations in the router's report: all of them, those on rerouted nets
-# (beside no net under a non-default rule), and the nets of the latter
 proc eco_violations {report nets} {
     set names [lmap net $nets {unescaped $net}]
     set count 0
     set ours 0
-    set partners {}
     set file [open $report]
     foreach line [split [read $file] "\n"] {
         if {[string match "violation type:*" $line]} {
@@ -553,10 +549,8 @@ proc eco_violations {report nets} {
         } elseif {[regexp {^\s*srcs:(.*)} $line -> sources]} {
             set touched 0
             set rule 0
-            set found {}
             foreach source [split [string trim $sources]] {
                 if {![regexp {^net:(.*)} $source -> net]} continue
-                lappend found $net
                 if {[unescaped $net] in $names} {
                     set touched 1
                 } elseif {[ndr_net $net]} {
@@ -565,12 +559,11 @@ proc eco_violations {report nets} {
             }
             if {$touched && !$rule} {
                 incr ours
-                lappend partners {*}$found
             }
         }
     }
     close $file
-    return [list $count $ours [lsort -unique $partners]]
+    return [list $count $ours]
 }
 
 set reports $::env(ECO_REPORTS)
@@ -600,25 +593,9 @@ while {!$routed && $routes < 3} {
         }
         continue
     }
-    lassign [eco_violations $reports/6_eco_drc.rpt $rerouted] violations eco_violations partners
+    lassign [eco_violations $reports/6_eco_drc.rpt $rerouted] violations eco_violations
     utl::info FLW 937 "ECO: routing run $routes leaves $violations violations, $eco_violations on rerouted nets"
     set routed [expr {!$eco_violations}]
-    # The next run starts those nets afresh: the same wires again would give
-    # the same violation. Supply nets keep their wires.
-    if {!$routed} {
-        foreach name $partners {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [unescaped $name]]
-            }
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend rerouted [$net getName]
-            utl::info FLW 938 "ECO: wire of [$net getName] destroyed for the next routing run"
-        }
-    }
 }
 # What the router leaves on the rerouted nets goes to sign-off's routing and
 # DRC checks, which judge the variant by the kit's own rules.
