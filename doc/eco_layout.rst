@@ -72,14 +72,19 @@ rule of double spacing, which sign-off's routing check does not hold them to
 with DRT-1231 (a pin without access point) on a scan pin of a net that no
 edit had touched, in both slices that we tried. Each run of the detailed
 router therefore stops after two passes. The runs repeat while a violation
-touches a rerouted net, up to three. A violation beside a clock net under
+touches a rerouted net, up to three, and end once a run removes none of
+those violations, since the next would start from the same wires. A violation beside a clock net under
 its double-spacing rule counts with the standing ones, and each run reads a
 fresh report. A net named by DRT-1231 loses its wire as well, and the router
-runs again. What the three runs leave on the rerouted nets is recorded
+runs again. What the last run leaves on the rerouted nets is recorded
 (``violations_on_rerouted_nets``) and left to sign-off's routing and DRC
 checks, which the stage's sign-off runs. In the candidate build of release
 1.2, one cut spacing violation on V3 beside the rerouted reset net of the
-slice stayed after every run (record "Release 1.2 candidate build").
+slice stayed after every run (record "Release 1.2 candidate build"). An
+attempt that destroyed the wires of the nets in such a violation before the
+next run gave the same violation each time, more than doubled the router's
+count elsewhere and left both nets open after the third run, so it was taken
+out again.
 
 The script writes ``6_1_fill.odb`` and ``6_1_fill.sdc`` into
 ``build/eco/CASE/flow/results/asap7/LEVEL/eco_CASE/``, and ``make`` then runs

@@ -570,6 +570,7 @@ set reports $::env(ECO_REPORTS)
 file mkdir $reports
 set routes 0
 set routed 0
+set last_violations inf
 while {!$routed && $routes < 3} {
     incr routes
     file delete -force $reports/6_eco_drc.rpt
@@ -596,6 +597,9 @@ while {!$routed && $routes < 3} {
     lassign [eco_violations $reports/6_eco_drc.rpt $rerouted] violations eco_violations
     utl::info FLW 937 "ECO: routing run $routes leaves $violations violations, $eco_violations on rerouted nets"
     set routed [expr {!$eco_violations}]
+    # A run that removes none of them starts the next one from the same wires
+    if {!$routed && $eco_violations >= $last_violations} break
+    set last_violations $eco_violations
 }
 # What the router leaves on the rerouted nets goes to sign-off's routing and
 # DRC checks, which judge the variant by the kit's own rules.
