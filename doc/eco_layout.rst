@@ -71,9 +71,13 @@ rule of double spacing, which sign-off's routing check does not hold them to
 (it notes that it uses the LEF's spacing). When it went on past its second pass, it stopped in the third
 with DRT-1231 (a pin without access point) on a scan pin of a net that no
 edit had touched, in both slices that we tried. Each run of the detailed
-router therefore stops after two passes. The runs repeat while a violation
-touches a rerouted net, up to three, and end once a run removes none of
-those violations, since the next would start from the same wires. A violation beside a clock net under
+router therefore stops after two passes the first time. The runs repeat
+while a violation touches a rerouted net, up to three, each later one with
+five passes, whose wider rip-up can move the neighbours' wires, and they end
+once a run removes none of those violations. In the release 1.2 build the
+slice case kept a V3 cut spacing violation between its reset net and a
+neighbour through runs of two passes, which sign-off's routing check also
+found. A violation beside a clock net under
 its double-spacing rule counts with the standing ones, and each run reads a
 fresh report. A net named by DRT-1231 loses its wire as well, and the router
 runs again. What the last run leaves on the rerouted nets is recorded

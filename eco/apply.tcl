@@ -573,10 +573,13 @@ set routed 0
 set last_violations inf
 while {!$routed && $routes < 3} {
     incr routes
+    # A later run goes on to the passes that rip up more than the violation,
+    # and a DRT-1231 there is handled below
+    set passes [expr {$routes == 1 ? 1 : 4}]
     file delete -force $reports/6_eco_drc.rpt
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -droute_end_iter 1 -verbose 1 -output_drc $reports/6_eco_drc.rpt
+        detailed_route -droute_end_iter $passes -verbose 1 -output_drc $reports/6_eco_drc.rpt
     } message]
     set log [utl::teeStringEnd]
     if {$failed} {
