@@ -298,13 +298,15 @@ level      clusters  spare cells  spare area    farthest logic     decap area
 =========  ========  ===========  ============  =================  ============
 slice      18        252          24.9 um^2     35.3 um            4,008 um^2
                                   (0.93%)
-estimator  16        224          22.2 um^2     34.7 um            5,258 um^2
+estimator  16        224          22.2 um^2     34.7 um            5,248 um^2
                                   (0.89%)
+top        32        448          42.0 um^2     22.4 um (spine)    4,287 um^2
+                                  (0.88%)
 =========  ========  ===========  ============  =================  ============
 
-The figures are from ``scripts/spare_report.tcl`` on the routed partitions
-of the build of commit 52dcd31 (record "Release 1.2"). The top's figures
-are in that record.
+The figures are from ``scripts/spare_report.tcl`` on the routed layouts of
+the release 1.2 build (record "Release 1.2"). At the top, the port buffers
+and repeaters outside the spine are up to 119.9 um from a cluster.
 
 Each bit of REVISION is driven by a TIELOx1 of its own,
 ``u_regs/u_revision/g_bit[n].u_tie``, which synthesis and layout keep under
@@ -333,11 +335,11 @@ unchanged. ``make eco-tests`` runs every planted case in ``tests/cases/``.
 Open items
 ----------
 
-Every level of release 1.1 signs off, and its release runs pass at every
-level. No item of that release stands open. Release 1.1 gates every SRAM's
-clock by its access, with no change at any port, value or cycle at a port,
-and takes the block from 153.0 mW (release 1.0, commit 1f4abf5) to 102.5 mW
-at TT on the workload.
+Every level of release 1.2 signs off, and its release runs pass at every
+level. The metal-only ECO stage passed its slice case on the release build;
+its two top cases are recorded in the record "Release 1.2". Release 1.2
+changes no port, value or cycle at a port apart from REVISION at 0x020,
+which was unmapped before.
 
 Known limitations
 -----------------
@@ -347,7 +349,9 @@ Known limitations
 * A core reset loses the report beat shown at that moment and the rest of the
   report, and a transfer pending across it may or may not have taken effect.
 * After a core reset the block accepts nothing for up to 272 ``clk`` cycles.
-* Flat hold at FF from ``rpt_ready`` into the report register is met by
-  30.8 ps (release 1.0: 0.4 ps). The sink must still drive ``rpt_ready``
+* Flat hold at FF from ``rpt_ready`` into the report register was met by
+  30.8 ps in the release 1.1 build (release 1.0: 0.4 ps); the release 1.2
+  build was not read at that path, and its worst flat hold into the
+  estimator at FF is +33.1 ps. The sink must still drive ``rpt_ready``
   from a register clocked at the block's mean arrival, as the port timing
   above assumes.

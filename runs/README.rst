@@ -179,21 +179,26 @@ Records:
   signed off, the estimator's sinks 0.5 ps outside the project's 25 ps
   rule, and the first ECO tests on its databases
   (``release_1.2_candidate.rst``)
+* Release 1.2: ``make all`` at commit 4f1e8ca from a fresh clone (slice
+  run 18, estimator run 14, top run 21), and ``signoff run --release`` at
+  every level, with the spare and decap tables, the estimator's new tree
+  step, power, flat timing and the ECO tests on the build's databases
+  (``release_1.2.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)
 
-The placed and routed partitions of release 1.1 (slice run 15 and estimator
-run 11, drawn by ``make pictures`` in the release build of commit c6ea663):
+The placed and routed partitions of release 1.2 (slice run 18 and estimator
+run 14, drawn by ``make pictures`` in the release build of commit 4f1e8ca):
 
 .. image:: igs_slice_place.png
-   :alt: igs_slice after detailed placement, slice run 15
+   :alt: igs_slice after detailed placement, slice run 18
 
 .. image:: igs_est_place.png
-   :alt: igs_est after detailed placement, estimator run 11
+   :alt: igs_est after detailed placement, estimator run 14
 
 .. image:: igs_slice_route.png
-   :alt: igs_slice after detailed routing, slice run 15
+   :alt: igs_slice after detailed routing, slice run 18
 
 .. image:: igs_est_route.png
-   :alt: igs_est after detailed routing, estimator run 11
+   :alt: igs_est after detailed routing, estimator run 14
