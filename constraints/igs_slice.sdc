@@ -19,21 +19,11 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Mode
+# In the shift mode scan_en stays free, so that its paths to the SE pins of
+# every scan flip-flop and clock gate are timed over one shift cycle.
 if {$mode eq "func"} {
-    # Scan enable is tied low in mission mode.
+    # scan_en is tied low in mission mode.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # Scan enable is held high at the scan flip-flops while the chains shift.
-    # The clock gates' SE pins stay free: the timer passes no clock edge
-    # through an ICG whose SE is held at 1, which would leave every flip-flop
-    # behind a gate untimed in this mode. Free, the gates pass the clock, so
-    # every chain is timed, and scan_en gets the gates' enable check.
-    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] \
-        -filter "direction == input && name == SE"]
-    # The netlist has none before scan insertion.
-    if {[llength $scan_enables]} {
-        set_case_analysis 1 $scan_enables
-    }
 }
 
 # Port groups
@@ -101,7 +91,7 @@ set_input_delay {*}$outside -min $input_min [get_ports scan_en]
 if {$mode eq "flow"} {
     # scan_en switches only around shift bursts on the 10 ns shift clock, so
     # the flow checks its setup over ten cycles and keeps hold on the same
-    # edge. Sign-off times it in the shift mode instead.
+    # edge, as the shift mode times it at every SE pin.
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold 9 -from [get_ports scan_en]
 }

@@ -19,21 +19,11 @@ set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 
 # Mode
+# In the shift mode scan_en stays free, so that its paths to the SE pins of
+# every scan flip-flop and clock gate are timed over one shift cycle.
 if {$mode eq "func"} {
-    # Scan enable is tied low in mission mode.
+    # scan_en is tied low in mission mode.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # Scan enable is held high at the scan flip-flops while the chains shift.
-    # The clock gates' SE pins stay free: the timer passes no clock edge
-    # through an ICG whose SE is held at 1, which would leave every flip-flop
-    # behind a gate untimed in this mode. Free, the gates pass the clock, so
-    # every chain is timed, and scan_en gets the gates' enable check.
-    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] \
-        -filter "direction == input && name == SE"]
-    # The netlist has none before scan insertion.
-    if {[llength $scan_enables]} {
-        set_case_analysis 1 $scan_enables
-    }
 }
 
 # Port groups
@@ -93,14 +83,13 @@ set_input_delay {*}$core_edge -max 450 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 if {$mode eq "flow"} {
     # scan_en switches only around shift bursts on the 10 ns shift clock, as
-    # in the partitions, so the flow checks its setup over ten cycles and keeps
-    # hold on the same edge. Sign-off times it in the shift mode instead.
-    set_multicycle_path -setup 10 -from [get_ports scan_en]
-    set_multicycle_path -hold 9 -from [get_ports scan_en]
-    # scan_en is timed against clk here, so its paths into the APB bridge
-    # count as clk to pclk crossings, whose 1 ns bound outranks the multicycle.
-    # In shift mode both clocks run at 10 ns and sign-off times these paths
-    # there. Hold is kept.
+    # in the partitions, so the flow checks its setup into the core over ten
+    # cycles and keeps hold on the same edge, as the shift mode times it.
+    set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
+    # Into the APB bridge the flow would time scan_en from a 1 ns clk edge to
+    # the next pclk edge, so it leaves setup there to the shift mode, where
+    # both clocks run at 10 ns. Hold is kept on the same edge.
     set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
@@ -125,6 +114,26 @@ set_max_delay -ignore_clock_latency 1000 -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Core and APB crossings
+# The SE pins of the bridge's scan flip-flops are left out of the clk to
+# pclk bounds below. Only scan_en reaches them, and the tester drives clk and
+# pclk in phase as one shift clock, so scan_en keeps a full setup and hold
+# check there, as at every other SE pin. Before scan insertion the bounds
+# name the whole clock, because the flow's scan swap replaces the flip-flops
+# that a list of pins would name.
+set bridge_ends [get_clocks pclk]
+set bridge_data_pins {}
+set bridge_scan_enables 0
+foreach pin [all_registers -clock pclk -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "SE"} {
+        incr bridge_scan_enables
+    } else {
+        lappend bridge_data_pins $pin
+    }
+}
+if {$bridge_scan_enables} {
+    set bridge_ends $bridge_data_pins
+}
+
 # clk and pclk are asynchronous. The request, acknowledge and core_busy levels
 # pass through two-stage synchronizers, and the held address, write data and
 # read data are sampled only after the matching level has been synchronized.
@@ -132,6 +141,6 @@ set_false_path -hold -from $reset_inputs
 # the synchronized level can select it, and hold between the clocks is not a
 # real check.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to $bridge_ends
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to $bridge_ends

@@ -53,22 +53,13 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # Unconstrained endpoints
-# OpenSTA passes no edge through an ICG whose SE is held at 1, so in the
-# shift mode every register behind a clock gate, and every port it drives,
-# reads as unconstrained. The shift mode's figure is printed and not judged
-# here; the early sign-off run, which times gated registers itself, judges
-# constrained endpoints in both modes.
+# Every endpoint must be timed in both modes, so any count here fails.
 tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
 set listing 0
 foreach line [split $setup_log "\n"] {
     if {[regexp {Warning: There (is|are) (\d+) (unconstrained endpoints?|unclocked register|combinational loop|generated clocks?)} $line -> verb count what]} {
-        if {$::env(CI_MODE) eq "shift" && [string match "unconstrained*" $what]} {
-            puts "CI-GPL shift mode: $count $what, not judged here (clock-gate trap above)"
-            set listing 0
-        } else {
-            fail "$count $what"
-            set listing 1
-        }
+        fail "$count $what"
+        set listing 1
     } elseif {$listing && [string trim $line] ne ""} {
         puts "  [string trim $line]"
     }

@@ -64,23 +64,11 @@ foreach {instance master} $partitions {
 }
 
 # The top's constraints, in the mode under test, on the built trees
+# (FLAT_SDC names another file, for the check's own test)
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-source constraints/igs_top.sdc
+source [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/igs_top.sdc"}]
 set_propagated_clock [all_clocks]
-
-# Shift mode in the partitions
-# The top's constraints hold SE at the top's own scan flip-flops. The
-# partitions' scan flip-flops get the same, so that their clock gates stay
-# free and every chain is timed, as in each partition's own shift mode.
-if {$mode eq "shift"} {
-    set scan_enables [get_pins -hierarchical -filter "direction == input" */SE]
-    set scan_enables [lmap pin $scan_enables {
-        expr {[string match SDF* [get_property [$pin instance] ref_name]] ? $pin : [continue]}
-    }]
-    set_case_analysis 1 $scan_enables
-    puts "Shift mode: SE held at 1 on [llength $scan_enables] scan flip-flops"
-}
 
 # Nets without parasitics, listed for the log
 report_parasitic_annotation -report_unannotated
@@ -116,6 +104,41 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
 }
 report scan_timed [expr {![llength $untimed_scan]}] [format "%s %s: %d scan inputs with no timed path%s" \
     $corner $mode [llength $untimed_scan] [expr {[llength $untimed_scan] ? ", first [lindex $untimed_scan 0]" : ""}]]
+
+# Every scan enable timed
+# In the shift mode scan_en must reach the SE pin of every scan flip-flop and
+# clock gate with both a setup and a hold check.
+if {$mode eq "shift"} {
+    set untimed_enable {}
+    set enable_count 0
+    set enable_slack [dict create max "" min ""]
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF* || ref_name =~ ICG*"] {
+        set pin [get_pins [get_full_name $cell]/SE]
+        incr enable_count
+        foreach side {max min} {
+            set paths [find_timing_paths -to $pin -path_delay $side]
+            if {![llength $paths]} {
+                lappend untimed_enable "[get_full_name $pin] ($side)"
+                continue
+            }
+            set slack [get_property [lindex $paths 0] slack]
+            set worst [dict get $enable_slack $side]
+            if {$worst eq "" || $slack < $worst} {
+                dict set enable_slack $side $slack
+            }
+        }
+    }
+    set worst_text ""
+    foreach side {max min} {
+        set slack [dict get $enable_slack $side]
+        if {$slack ne ""} {
+            append worst_text [format ", worst %s %.1f ps" [dict get {max setup min hold} $side] $slack]
+        }
+    }
+    report scan_enable_timed [expr {$enable_count > 0 && ![llength $untimed_enable]}] \
+        [format "%s %s: %d SE pins, %d checks with no timed path%s%s" $corner $mode $enable_count \
+        [llength $untimed_enable] [expr {[llength $untimed_enable] ? ", first [lindex $untimed_enable 0]" : ""}] $worst_text]
+}
 
 # Boundary paths
 # Every path that enters or leaves a partition passes one of its
