@@ -69,9 +69,9 @@ started at any time after the reset waits until clearing has ended, so the
 completion of the first transfer after a core reset also shows that the core
 is out of reset.
 
-The APB side has no clearing. A transfer whose setup phase falls in the first
-``pclk`` cycle after ``presetn`` rises is served. It waits while the bridge's
-reset synchronizer still holds the reset (two ``pclk`` edges), so it can take
+The APB side has no clearing. A transfer whose setup phase is sampled on any
+``pclk`` edge after ``presetn`` rises is served. On the first two edges the
+bridge's reset synchronizer still holds the reset, so such a transfer can take
 up to three wait states more than the figures under `APB transfer`_.
 
 Residual stream and MAC strobes
@@ -121,8 +121,8 @@ takes at most ``LANES*B + 16`` cycles. ``WINDOWS`` counts one when the last beat
 A core reset makes ``rpt_valid`` fall on the first edge of reset in the
 estimator. Because ``rst_n`` passes the reset synchronizer and the estimator's
 pin register, that is the second or third rising ``clk`` edge after ``rst_n``
-falls. A beat that transfers on an earlier edge has been delivered. The beat
-shown at that edge is lost, and the rest of the report is not sent. The APB
+falls. A beat that transfers on that edge or an earlier one has been
+delivered, and the rest of the report is not sent. The APB
 reset has no effect on the report.
 
 APB transfer
@@ -144,17 +144,20 @@ The bridge starts the core access on the first rising ``pclk`` edge at which
 spacing of transfers. With ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz and the
 core out of reset:
 
-=================================================================  ============
-case                                                               wait states
-=================================================================  ============
-at least one idle ``pclk`` cycle after the previous transfer       3
-setup phase right after the previous transfer completes            4
-core in reset or clearing (``core_busy`` seen)                     as many as
-                                                                   needed, then
-                                                                   3 more after
-                                                                   it is seen
-                                                                   low
-=================================================================  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - case
+     - wait states
+   * - at least one idle ``pclk`` cycle after the previous transfer
+     - 3
+   * - setup phase right after the previous transfer completes
+     - 4
+   * - core in reset or clearing (``core_busy`` seen)
+     - as many as needed, then 3 more after it is seen low, so the transfer
+       completes by the eighth ``pclk`` edge after the 272nd ``clk`` edge
+       after ``rst_n`` rises
 
 A transfer ends with ``apb_slverr`` = 1 in these cases, and with 0 otherwise:
 
@@ -164,7 +167,7 @@ case                                        outcome
 unmapped address, read                      ``apb_rdata`` = 0
 unmapped address, write                     ignored
 write to a read-only register               ignored
-write of 0 or 1 to a PATk_LEN               refused, no effect
+write to a PATk_LEN whose [11:0] is 0 or 1  refused, no effect
 write to any pattern register while ARMED   refused, no effect
 or ACCUM
 transfer pending across a core reset        may or may not have taken effect,
@@ -196,11 +199,13 @@ offset   name          acc   reset       fields
 0x014    INDEX_ERRORS  RW1C  0           [15:0] counter
 0x018    WINDOWS       RW1C  0           [15:0] reports completed (last
                                          beat taken), counter
-0x01C    LAST_BINS     RO    0           [9:0] B of the last window started
+0x01C    LAST_BINS     RO    0           [9:0] B of the last window whose
+                                         readout has started
 0x020    REVISION      RO    0           [3:0] metal revision
 0x100+   PATk_ROOT     RW    1           [11:0] u          (k*16 + 0x100)
-0x104+   PATk_LEN      RW    3           [11:0] N, 2..4095 (a write of 0 or
-                                         1 is refused with apb_slverr)
+0x104+   PATk_LEN      RW    3           [11:0] N, 2..4095 (a write whose
+                                         [11:0] is 0 or 1 is refused with
+                                         apb_slverr)
 0x108+   PATk_SCALE    RW    2796203     [22:0] round(2^23/N)
 0x10C+   PATk_COVER    RW    0           [15:0] cover code
 =======  ============  ====  ==========  ====================================
@@ -222,12 +227,12 @@ STATUS          Bits 0 to 4 show the sequencer state (CLEAR, IDLE, ARMED,
                 ACCUM, DONE), and exactly one of them is set. Bits 5 and 6
                 show the readout state. Because transfers wait during
                 clearing, bit 0 always reads 0, and the first read after a
-                core reset returns 0x00000082.
+                core reset returns 0x00000082. Bit 5 rises up to two cycles
+                after bit 4 falls, so STATUS can show IDLE without bit 5 in
+                between.
 counters        16 bits, saturating at 65535. A write of any value clears
-                the counter. An event in the same cycle as the clearing
-                write leaves it at 1.
-STROBE_DROPS    counts each strobe that is not accepted, from the end of
-                the reset itself
+                the counter.
+STROBE_DROPS    counts each strobe that is not accepted
 SUBC_DROPS      counts each used subcarrier of bin 512 or above
 INDEX_ERRORS    counts each index check failure
 WINDOWS         counts each report whose last beat has transferred
@@ -306,7 +311,8 @@ other state it is dropped and counted, and the window in progress carries on.
 =========  ===================================================================
 state      strobe
 =========  ===================================================================
-CLEAR      dropped (counted once the reset itself has been released)
+CLEAR      dropped and counted, except that a strobe on the first four
+           ``clk`` edges after ``rst_n`` rises may go uncounted
 IDLE       accepted if CTRL.EN = 1, every generator is ready,
            ``mac_sym_count`` is not 0 and the readout is not in RO_READ,
            else dropped and counted
@@ -317,7 +323,8 @@ RO_READ    dropped and counted (including the cycles between the sequencer
            starting the readout and the estimator reporting it)
 RO_REPORT  accepted under the IDLE conditions, and the new window
            accumulates while the report streams, with its readout waiting
-           for RO_IDLE
+           for RO_IDLE. A strobe sampled on or after the ``clk`` edge that
+           raises ``rpt_valid`` for the report's first beat meets RO_REPORT.
 =========  ===================================================================
 
 Other meetings of a strobe:
@@ -342,20 +349,29 @@ end of RO_READ, end of clearing)            the specification, section "Window
 APB accesses against window events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-================================================  ===============================
-meeting                                           outcome
-================================================  ===============================
-pattern write while ARMED or ACCUM                refused with ``apb_slverr``
-pattern write with the sequencer in IDLE or DONE  taken, generator rebuilds
-pattern write and window opening or closing       order free, the write is taken
-                                                  or refused by the state it meets
-counter clear and an increment, same cycle        counter = 1
-counter increment at 65535                        stays 65535
-CTRL.EN cleared while ARMED, ACCUM or DONE        the window completes and is
-                                                  reported, later strobes drop
-read of a counter, STATUS or LAST_BINS while it   order free, the old or the new
-changes                                           value
-================================================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - meeting
+     - outcome
+   * - pattern write while ARMED or ACCUM
+     - refused with ``apb_slverr``
+   * - pattern write with the sequencer in IDLE or DONE
+     - taken, generator rebuilds
+   * - pattern write and window opening or closing
+     - order free, the write is taken or refused by the state it meets
+   * - counter clear against an event
+     - An event sampled before the clearing transfer's setup phase is
+       cleared, and one sampled after its ``apb_ready`` counts. An event
+       sampled at the ports during the clearing transfer is counted before
+       or after the clear, so the counter then reads 0 or 1.
+   * - counter increment at 65535
+     - stays 65535
+   * - CTRL.EN cleared while ARMED, ACCUM or DONE
+     - the window completes and is reported, later strobes drop
+   * - read of a counter, STATUS or LAST_BINS while it changes
+     - order free, the old or the new value
 
 Resets during traffic
 ~~~~~~~~~~~~~~~~~~~~~
@@ -383,7 +399,7 @@ An APB reset alone, during a transfer, returns the bridge to idle with
 the core performs the access exactly once and the result is discarded, so an
 abandoned write may have taken effect. After the reset the bridge raises no
 request until it has seen the acknowledge low, so the next transfer may take
-more wait states than usual.
+up to three wait states more than usual.
 
 Both resets together leave the bridge idle and the core clearing. The first
 transfer afterwards waits until clearing has ended.

@@ -73,7 +73,7 @@ clock      period    reaches
 
 The modes are functional (``func``) and scan shift (``shift``). Scan shift runs
 ``clk`` at 10 ns with ``scan_en`` = 1. ``pclk`` has the same period in both
-modes.
+modes, and it may stop between transfers.
 
 Resets
 ------
@@ -359,7 +359,8 @@ estimator's readout has its own states RO_IDLE, RO_READ and RO_REPORT.
 
 RO_READ lasts at least ``2*LANES*B`` and at most ``12*B + 64`` cycles from
 ``win_start``. DONE lasts at least 8 cycles. With ``rpt_ready`` held at 1,
-RO_REPORT lasts at most ``LANES*B + 16`` cycles.
+RO_REPORT lasts at most ``LANES*B + 16`` cycles. An armed or running window
+waits for its ``ds_sos`` without limit, and only a core reset cancels it.
 
 Because readout clears every word it reads and no word at or above B was
 written in the window, every bank is zero when the next window opens. Pattern
@@ -646,10 +647,10 @@ Reset tests
 Every reset pulse in the testbench has the minimum length given under
 `Reset lengths`_, 8 ns for ``rst_n`` (8 ``clk`` cycles) and 30 ns for
 ``presetn`` (3 ``pclk`` cycles). The bounds that the checks use (the
-258th to 272nd ``clk`` edge for the end of clearing, at most six wait states
-after an APB reset, ``apb_ready`` by the fifth ``pclk`` edge after ``rst_n``
-falls) are those of the "Interface" document, sections "Reset as seen at the
-ports" and "Resets during traffic".
+258th to 272nd ``clk`` edge for the end of clearing, completion by the eighth
+``pclk`` edge after the 272nd, at most six wait states after an APB reset,
+``apb_ready`` by the fifth ``pclk`` edge after ``rst_n`` falls) are those of the "Interface" document, sections "Reset as seen at the
+ports", "APB transfer" and "Resets during traffic".
 
 A transfer sweep moves the start of the reset through every ``clk`` cycle
 from the ``pclk`` cycle before the setup edge of a transfer to the second
@@ -698,9 +699,9 @@ ones.
      - A CTRL read set up in the first ``pclk`` cycle after ``rst_n`` rises
        ends with ``apb_slverr`` by the fifth ``pclk`` edge after ``rst_n``
        fell, or waits for clearing and returns the reset value. Strobes from
-       the first ``clk`` cycle on are dropped and counted (the first may
-       meet the reset itself and go uncounted), and a stream with wrong
-       indexes during clearing counts nothing. A ``ds_sos`` on the 273rd
+       the first ``clk`` cycle on are dropped and counted, except that one on
+       the first four ``clk`` edges after ``rst_n`` rises may go uncounted. A
+       stream with wrong indexes during clearing counts nothing. A ``ds_sos`` on the 273rd
        ``clk`` edge after ``rst_n`` rises, the first after clearing at the
        ports, is taken, so the wrong index on the next subcarrier is counted
        once (two phases of ``rst_n``).
@@ -715,7 +716,7 @@ ones.
      - In every position of the sweep, a CTRL read set up in the first
        ``pclk`` cycle after ``presetn`` rises returns 0. It completes no
        earlier than the 258th ``clk`` edge after ``rst_n`` rises and no later
-       than eight ``pclk`` cycles after the 272nd. A ``ds_sos`` on the 273rd
+       than the eighth ``pclk`` edge after the 272nd. A ``ds_sos`` on the 273rd
        edge is taken, as for the core reset.
    * - core reset alone from a random start
      - ``core_reset``
