@@ -186,9 +186,16 @@ The block has full scan in 13 chains, shifted at 100 MHz with ``scan_en`` = 1
 and both clocks at 10 ns. Each chain stays inside one partition or the top
 and never crosses clocks. The ports (``scan_en``, ``scan_in[12:0]``,
 ``scan_out[12:0]``) are on the south edge. ``scan_en`` also drives the test
-enable of every clock gate. It must be held at 0 in functional operation, and
-it is timed over one 10 ns shift cycle, so it may change only while the
-clocks run at the shift rate or are stopped.
+enable of every clock gate, and it must be held at 0 in functional operation.
+
+In the shift mode ``clk`` and ``pclk`` must be driven in phase, as one 10 ns
+shift clock. ``scan_en`` counts from the mean ``clk`` arrival, like the scan
+ports, with 450 ps of input delay and 0 ps minimum. It is timed over one
+shift cycle, for setup and hold at SS and FF, at the SE pin of every
+scan flip-flop and clock gate of every level, the APB bridge's ``pclk``
+flip-flops included. This holds in each level's sign-off and in flat timing
+over both levels. ``scan_en`` may therefore change only while the clocks run
+at the shift rate or are stopped.
 
 ==========  ==========================  =====  ========  ===========
 top chain   owner                       clock  length    run

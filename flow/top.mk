@@ -91,7 +91,7 @@ ci:
 
 # Sign-off of the top. Its levels check reads each partition's own run under
 # build/signoff, so the partitions are signed off first.
-.PHONY: signoff-top check-top flat-timing scan-shift check-ir-sum
+.PHONY: signoff-top check-top flat-timing flat-bad scan-shift check-ir-sum
 signoff-top: $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/igs_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
@@ -140,6 +140,22 @@ endef
 
 flat-timing:
 	$(call flat_timing_runs,build/check,$(TOP_VIEWS),)
+
+# The scan-enable check of flat timing on a bad input: the top's constraints
+# with SE held at 1 on every scan flip-flop, which leaves those pins untimed
+# in the shift mode, so the check must fail
+FLAT_BAD = build/check/flat-bad
+flat-bad:
+	@mkdir -p $(FLAT_BAD)
+	cp constraints/igs_top.sdc $(FLAT_BAD)/igs_top.sdc
+	echo 'set_case_analysis 1 [lmap cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {get_pins [get_full_name $$cell]/SE}]' \
+		>> $(FLAT_BAD)/igs_top.sdc
+	@if env FLAT_CORNER=fast FLAT_MODE=shift FLAT_TARGET=$(CLOCK_TARGET) FLAT_VIEWS=$(TOP_VIEWS) \
+			FLAT_SDC=$(FLAT_BAD)/igs_top.sdc FLOW_HOME=$(FLOW_HOME) sta -no_splash -exit scripts/flat_timing.tcl \
+			> $(FLAT_BAD)/flat_fast_shift.log 2>&1; then \
+		echo "flat-bad: flat timing passed"; exit 1; \
+	fi; \
+	grep '^FAIL scan_enable_timed' $(FLAT_BAD)/flat_fast_shift.log || { echo "flat-bad: the scan enable check did not fail"; exit 1; }
 
 # Static IR drop of the design: the top's worst drop plus each partition's,
 # per rail, from the three sign-off runs

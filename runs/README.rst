@@ -184,6 +184,9 @@ Records:
   every level, with the spare and decap tables, the estimator's new tree
   step, power, flat timing and the ECO tests on the build's databases
   (``release_1.2.rst``)
+* Every level: ``scan_en`` timed at every SE pin in the shift mode, the
+  rebuild of commit 2a6a010, which repeated the level figures of release
+  1.2, and the CI gate on a bad input (``scan_enable_timing.rst``)
 * Every level: shift-mode timing of the gated scan flip-flops
   (``shift_mode_timing.rst``); the partitions' mutants and outputs in every
   cycle (``verify_mutants.rst``); the hand-off views (``handoff_views.rst``)
