@@ -56,6 +56,23 @@ Before the change the same tables held no row for the SE pin of any scan
 flip-flop. The functional figures are unchanged: slice setup +8.7 ps and
 hold +8.7 ps at FF, estimator +31.1 and +4.8 ps, top +16.8 and +8.3 ps.
 
+Flat timing over both levels, run by hand with the build's
+``scripts/flat_timing.tcl`` on the three sign-off runs while the top's DRC
+was still running, passed at SS and FF in both modes with the figures of
+release 1.2 (setup +12.0 ps func and +44.2 ps shift, hold +6.1 ps at FF and
++12.9 ps at SS, skew 60.8 ps, insertion 494.5 ps, every budget within
+5 ps). Its new check::
+
+    PASS scan_enable_timed: slow shift: 11013 SE pins, 0 checks with no timed path, worst setup 8221.4 ps, worst hold 32.2 ps
+    PASS scan_enable_timed: fast shift: 11013 SE pins, 0 checks with no timed path, worst setup 8696.4 ps, worst hold 16.8 ps
+
+The 11,013 pins are four slices, the estimator and the top (4 x 1,576 +
+2,132 + 2,577). The same run with SE held at 1 on every scan flip-flop (the
+commands of ``make flat-bad``, on this build) fails, with only the clock
+gates' 177 SE pins timed::
+
+    FAIL scan_enable_timed: fast shift: 11013 SE pins, 21672 checks with no timed path, first core_reset$_DFF_P_/SE (max), worst setup 8918.7 ps, worst hold 122.2 ps
+
 CI gate
 -------
 

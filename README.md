@@ -57,7 +57,7 @@ which have a typical corner only, so they are estimates.
 | coverage | 90% lines and branches | top 100%; slice 98.8% and 98.4%; estimator 99.7% and 99.8%, each by its own bench | release runs |
 | final-netlist bench | every run from random and all-ones starts | passes at every level | sign-off gatesim, as above |
 | DRC, LVS, routing | clean | pass at every level | slice 18, estimator 14, top 21 |
-| scan_en at the SE pins | setup and hold in the shift mode at every level and flat | every SE pin timed: slice 1,576, estimator 2,132, top 2,577 (75 in the APB bridge); worst hold at FF +22.8, +43.4, +18.6 ps; flat timing of this build had not run at this commit | rebuild of 2a6a010 (record "Timing of scan_en at the scan flip-flops") |
+| scan_en at the SE pins | setup and hold in the shift mode at every level and flat | every SE pin timed: slice 1,576, estimator 2,132, top 2,577 (75 in the APB bridge); worst hold at FF +22.8, +43.4, +18.6 ps; flat: 11,013 SE pins, hold +16.8 ps at FF and +32.2 ps at SS, setup +8.22 ns | rebuild of 2a6a010 (record "Timing of scan_en at the scan flip-flops") |
 | scan | 13 chains, shift of every chain | 5,856 bits through all 13 chains of the routed design pass | top 21 (`scripts/scan_shift.py`) |
 | REVISION | read-only, 0 in this release, set by metal alone | reads 0 after each reset in the top-level bench, and a write gets an error response and changes nothing | sign-off bench, top 21 |
 | metal-only ECO | tested on planted changes of the release build | slice case (5 spare gates, 12 nets rerouted, 40 min to GDS): frozen, equiv, timing, bench, gatesim, routing, DRC and LVS pass, and flat timing passes (setup +11.7 ps, hold +6.1 ps at FF); the two top cases (REVISION to 1 by ties, a few gates in the index check) had not ended at this commit | slice 18 with `make eco-case` at 41caf9f (record "Release 1.2", section "ECO tests") |
