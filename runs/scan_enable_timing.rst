@@ -36,7 +36,25 @@ Build
 -----
 
 A fresh clone of commit 2a6a010 with an empty ``build/`` ran ``make all
-NUM_CORES=7 SIGNOFF_FLAGS=--record`` from 19:28 UTC on 2026-12-29. Every
+NUM_CORES=7 SIGNOFF_FLAGS=--record`` from 19:28 UTC on 2026-12-29::
+
+    SIGNOFF PASS igs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igs_est: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS igs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The recorded figures (``runs/signoff.csv``) count more timed endpoints
+and one exception fewer at each level (the case analysis of the shift
+mode):
+
+=========  ======================  ======================
+level      timed endpoints before  timed endpoints after
+=========  ======================  ======================
+igs_slice  7,005                   8,558
+igs_est    9,519                   11,630
+igs_top    12,021                  14,534
+=========  ======================  ======================
+
+Every
 partition figure below equals slice run 18 and estimator run 14 of release
 1.2, and the top's functional setup and hold equal top run 21, because the
 flow mode that builds the layouts is unchanged for the partitions and had
