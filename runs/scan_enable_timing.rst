@@ -91,6 +91,12 @@ gates' 177 SE pins timed::
 
     FAIL scan_enable_timed: fast shift: 11013 SE pins, 21672 checks with no timed path, first core_reset$_DFF_P_/SE (max), worst setup 8918.7 ps, worst hold 122.2 ps
 
+``make all``'s own flat timing then gave the same lines, and its other
+project checks passed: floorplan, hold buffers (4.44%, 5.24%, 5.00%),
+SLVT (3.1%, 0%, 9.4%), spare records, ``check_top``, the IR sum, the scan
+shift (5,856 bits over 13 chains) and the four-state check. The hand-off
+views were being written when this record was committed.
+
 CI gate
 -------
 
