@@ -95,7 +95,8 @@ gates' 177 SE pins timed::
 project checks passed: floorplan, hold buffers (4.44%, 5.24%, 5.00%),
 SLVT (3.1%, 0%, 9.4%), spare records, ``check_top``, the IR sum, the scan
 shift (5,856 bits over 13 chains) and the four-state check. The hand-off
-views were being written when this record was committed.
+views were written and read back (``check_handoff: 63 passed, 0 failed``),
+and ``make all`` ended at 02:01 UTC with no failed part.
 
 CI gate
 -------
